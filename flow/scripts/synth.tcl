@@ -40,8 +40,11 @@ setattr -set keep 1 @first_stages @sources @source_wires
 tee -o $output_dir/synchronizer_inputs.rpt select -list @sources
 
 # generic synthesis
+# the channel skips synth's own quick abc pass, which turns the prefix adders of its
+# single-cycle nco recurrences into ripple carries; the top keeps it, for area
+set quick_abc [expr {$level eq "channel" ? "-noabc" : ""}]
 synth -top $level -flatten -run :fine
-synth -top $level -run fine:check -extra-map +/choices/kogge-stone.v
+synth -top $level -run fine:check {*}$quick_abc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # register names
