@@ -8,6 +8,7 @@ RAINDROP_DIR := build/raindrop
 CHANNEL_MODES := func shift
 
 .PHONY: synth-channel synth-raindrop floorplan-channel pdn-channel global-place-channel place-channel
+.PHONY: cts-channel global-route-channel route-channel eco-channel final-channel
 .PHONY: checks-channel early-channel ci-channel views-channel content-stamps
 
 synth-channel: $(CHANNEL_DIR)/synth.v
@@ -16,6 +17,11 @@ floorplan-channel: $(CHANNEL_DIR)/1_floorplan.odb
 pdn-channel: $(CHANNEL_DIR)/2_pdn.odb
 global-place-channel: $(CHANNEL_DIR)/3_global_place.odb
 place-channel: $(CHANNEL_DIR)/4_detail_place.odb
+cts-channel: $(CHANNEL_DIR)/5_cts.odb
+global-route-channel: $(CHANNEL_DIR)/6_global_route.odb
+route-channel: $(CHANNEL_DIR)/7_route.odb
+eco-channel: $(CHANNEL_DIR)/8_eco.odb
+final-channel: $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.gds
 
 # content stamps
 # a stamp lists the hashes of a stage's inputs and is rewritten only when one changes,
@@ -27,6 +33,9 @@ define stamp
 	@sha256sum $(filter-out content-stamps,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# gds stream of a level: $(call stream,top,def,gds,block lefs,block gds)
+stream = klayout -b -r flow/scripts/stream_gds.py -rd top=$(1) -rd def=$(2) -rd out=$(3) -rd lefs="$(4)" -rd blocks="$(5)"
 
 define run_openroad
 	@echo "openroad $(1)"
@@ -79,13 +88,60 @@ $(CHANNEL_DIR)/4_detail_place.odb: $(CHANNEL_DIR)/detail_place.stamp
 	$(call run_openroad,flow/scripts/channel_detail_place.tcl,$(CHANNEL_DIR)/detail_place.log)
 	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/detail_place.log
 
+# channel clock tree, routing and final database
+CHANNEL_LOAD := flow/scripts/load.tcl flow/scripts/corners.tcl
+
+$(CHANNEL_DIR)/cts.stamp: content-stamps $(CHANNEL_DIR)/4_detail_place.odb constraints/channel_func.sdc \
+		$(CHANNEL_LOAD) flow/scripts/channel_cts.tcl
+	$(stamp)
+
+$(CHANNEL_DIR)/5_cts.odb: $(CHANNEL_DIR)/cts.stamp
+	$(call run_openroad,flow/scripts/channel_cts.tcl,$(CHANNEL_DIR)/cts.log)
+	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/cts.log
+
+$(CHANNEL_DIR)/global_route.stamp: content-stamps $(CHANNEL_DIR)/5_cts.odb constraints/channel_func.sdc \
+		$(CHANNEL_LOAD) flow/scripts/channel_global_route.tcl
+	$(stamp)
+
+$(CHANNEL_DIR)/6_global_route.odb: $(CHANNEL_DIR)/global_route.stamp
+	$(call run_openroad,flow/scripts/channel_global_route.tcl,$(CHANNEL_DIR)/global_route.log)
+	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/global_route.log
+
+$(CHANNEL_DIR)/route.stamp: content-stamps $(CHANNEL_DIR)/6_global_route.odb $(CHANNEL_LOAD) flow/scripts/channel_route.tcl
+	$(stamp)
+
+$(CHANNEL_DIR)/7_route.odb: $(CHANNEL_DIR)/route.stamp
+	$(call run_openroad,flow/scripts/channel_route.tcl,$(CHANNEL_DIR)/route.log)
+
+# last repair on the routed channel, with its extracted parasitics
+$(CHANNEL_DIR)/eco.stamp: content-stamps $(CHANNEL_DIR)/7_route.odb constraints/channel_func.sdc $(CHANNEL_LOAD) \
+		flow/scripts/channel_extract.tcl flow/scripts/eco.tcl flow/scripts/channel_eco.tcl
+	$(stamp)
+
+$(CHANNEL_DIR)/8_eco.odb: $(CHANNEL_DIR)/eco.stamp
+	$(call run_openroad,flow/scripts/channel_extract.tcl,$(CHANNEL_DIR)/extract.log)
+	$(call run_openroad,flow/scripts/channel_eco.tcl,$(CHANNEL_DIR)/eco.log)
+	@grep -E "^(worst slack|tns|eco:)" $(CHANNEL_DIR)/eco.log
+
+$(CHANNEL_DIR)/final.stamp: content-stamps $(CHANNEL_DIR)/8_eco.odb constraints/channel_func.sdc $(CHANNEL_LOAD) \
+		flow/scripts/channel_final.tcl
+	$(stamp)
+
+$(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/final.stamp
+	$(call run_openroad,flow/scripts/channel_final.tcl,$(CHANNEL_DIR)/final.log)
+	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/final.log
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/scripts/stream_gds.py
+	@echo "gds stream of channel"
+	@$(call stream,channel,$(CHANNEL_DIR)/final.def,$@,,) > $(CHANNEL_DIR)/stream.log 2>&1 || (tail -n 20 $(CHANNEL_DIR)/stream.log; exit 1)
+
 # channel views for the top
-# abstract and timing views from the placed channel, one session a corner
+# abstract and timing views from the routed channel, one session a corner
 CHANNEL_CORNERS := slow typ fast
 
 views-channel: $(CHANNEL_DIR)/channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/channel_$(corner).lib)
 
-$(CHANNEL_DIR)/views.stamp: content-stamps $(CHANNEL_DIR)/4_detail_place.odb constraints/channel_func.sdc \
+$(CHANNEL_DIR)/views.stamp: content-stamps $(CHANNEL_DIR)/final.odb constraints/channel_func.sdc \
 		flow/scripts/channel_abstract.tcl flow/scripts/channel_views.tcl
 	$(stamp)
 

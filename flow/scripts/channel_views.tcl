@@ -12,16 +12,16 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $sram_dir/lib/${sram_master}_[dict get $sram_corners $corner].lib
 
-# placed channel
-# the clock is still ideal here, so the views carry no insertion delay until the tree is built
-read_db build/channel/4_detail_place.odb
+# routed channel with its clock tree
+read_db build/channel/final.odb
+set ::clock_tree_built 1
 read_sdc constraints/channel_func.sdc
-source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # clock pin driver
 # write_timing_model would add the clock driver's delay to every arc, so the view is
 # written with an ideal drive on the clock pin; the top's tree drives it instead
 set_drive 0 [get_ports core_clk]
-estimate_parasitics -placement
 
 write_timing_model -library_name channel_$corner -cell_name channel build/channel/channel_$corner.lib

@@ -1,0 +1,68 @@
+# the last timing repair on a routed database, with extracted parasitics
+# cells that the repair leaves alone are locked while the new and resized ones are legalized,
+# and only the nets whose pins moved lose their wires before the incremental route
+
+proc placement_snapshot {block} {
+    set snapshot {}
+    foreach inst [$block getInsts] {
+        dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $snapshot
+}
+
+proc repair_routed {block spef_file hold_margin setup_margin} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef_file
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    remove_fillers
+    set before [placement_snapshot $block]
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+
+    # legalize new and resized cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # nets of the changed cells
+    set changed_nets {}
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route -droute_end_iter 64 -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+}
