@@ -45,3 +45,45 @@ Testbench
 The bench's checks were each run once against a deliberately wrong model
 (for example a wrong mixing cosine value gave 60 dump mismatches in the
 workload run).
+
+GDS stream
+----------
+
+``flow/scripts/stream_gds.py`` streams a level's DEF to GDS with the kit's
+layer map and cell layouts, and merges each hardened block's own GDS as the
+cell of its LEF macro. It fails, and leaves no output file, when a component's
+master has no LEF macro or no layout, when the instance count of a master or
+of a via differs between the DEF and the written GDS, when a block or a kit
+file brings a cell whose geometry differs from the cell of that name already
+read, or when the top cell is not the level's name. It was run on the
+channel's detailed placement and on the top's placement (written from its
+database by ``write_def``), with the channel's stream standing in for the
+routed channel:
+
+::
+
+    read .../4_detail_place.def: 11295 components, 9399 vias, 41 masters
+    checked .../channel_standin.gds.part: 11295 instances of 41 cells, 9399 vias of 7 kinds
+    read .../raindrop_3_place.def: 28796 components, 29637 vias, 62 masters
+    merged .../channel_standin.gds as channel
+    checked .../raindrop_3_place.gds.part: 28796 instances of 62 cells, 29637 vias of 24 kinds
+
+Bad inputs, each of which failed with exit status 1:
+
+======================================================= =============================================================
+input                                                   result
+======================================================= =============================================================
+top without the channel's GDS                           ``no layout for channel (6 instances)``
+top without the channel's LEF                           ``channel has no LEF macro`` (the reader only warns)
+top streamed under the name ``raindrop_chip``           ``the DEF's design is raindrop, expected raindrop_chip``
+copy of the script without the standard cell GDS        ``no layout for sg13g2_a21o_1 (71 instances)``, 40 masters
+channel DEF with one via definition removed             ``via via5_6_2200_2000_1_2_840_840: 0 in the GDS, 80 in the DEF``
+channel GDS whose top cell was renamed                  ``top cell channel_block is not a component of raindrop``
+channel GDS with a rectangle added to ``sg13g2_inv_1``  ``sg13g2_inv_1 differs from the kit's cell``
+======================================================= =============================================================
+
+Neither DEF has signal routing yet. The via count on signal nets was tried on a
+scratch copy of the channel's DEF with one net routed by hand through
+``Via1_YX_s``, ``Via1_XX`` and ``Via2_YX_s``: it passed with 9402 vias, and
+failed when one of them was renamed to a via that the technology LEF does not
+define. The script has not yet run on a routed DEF.
