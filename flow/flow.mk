@@ -39,7 +39,7 @@ stream = klayout -b -r flow/scripts/stream_gds.py -rd top=$(1) -rd def=$(2) -rd 
 
 define run_openroad
 	@echo "openroad $(1)"
-	@$(OPENROAD) $(1) > $(2) 2>&1 || (tail -n 30 $(2); exit 1)
+	@$(3) $(OPENROAD) $(1) > $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 endef
 
 # synthesis
@@ -119,17 +119,20 @@ $(CHANNEL_DIR)/eco.stamp: content-stamps $(CHANNEL_DIR)/7_route.odb constraints/
 	$(stamp)
 
 $(CHANNEL_DIR)/8_eco.odb: $(CHANNEL_DIR)/eco.stamp
-	$(call run_openroad,flow/scripts/channel_extract.tcl,$(CHANNEL_DIR)/extract.log)
+	$(call run_openroad,flow/scripts/channel_extract.tcl,$(CHANNEL_DIR)/extract_route.log,STAGE=7_route)
 	$(call run_openroad,flow/scripts/channel_eco.tcl,$(CHANNEL_DIR)/eco.log)
 	@grep -E "^(worst slack|tns|eco:)" $(CHANNEL_DIR)/eco.log
 
+# final database, its parasitics for each corner and its timing report
 $(CHANNEL_DIR)/final.stamp: content-stamps $(CHANNEL_DIR)/8_eco.odb constraints/channel_func.sdc $(CHANNEL_LOAD) \
-		flow/scripts/channel_final.tcl
+		flow/scripts/channel_final.tcl flow/scripts/channel_extract.tcl flow/scripts/channel_report.tcl
 	$(stamp)
 
 $(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/final.stamp
 	$(call run_openroad,flow/scripts/channel_final.tcl,$(CHANNEL_DIR)/final.log)
-	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/final.log
+	$(call run_openroad,flow/scripts/channel_extract.tcl,$(CHANNEL_DIR)/extract_final.log,STAGE=final)
+	$(call run_openroad,flow/scripts/channel_report.tcl,$(CHANNEL_DIR)/report.log)
+	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/report.log
 
 $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/scripts/stream_gds.py
 	@echo "gds stream of channel"

@@ -26,6 +26,10 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# the top's engine memory, met only in the top-level bench that tests the channel
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

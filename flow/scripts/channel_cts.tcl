@@ -15,6 +15,32 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 \
     -repair_clock_nets
+
+# early code sram clock
+# latency balancing ends the sram's branch in a string of single-load delay buffers. the sram's
+# read path binds (5.3 ns clock to output at the slow corner), while its inputs have room and
+# an early sram clock also eases their 0.7 ns hold time, so the string is taken out
+set block [ord::get_db_block]
+set sram_clock [[$block findInst u_code_sram.u_macro] findITerm A_CLK]
+set delay_buffers {}
+set net [$sram_clock getNet]
+while {[llength [$net getITerms]] == 2} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match delaybuf_* [$driver getName]]} break
+    lappend delay_buffers $driver
+    set net [[$driver findITerm A] getNet]
+}
+if {[llength $delay_buffers] > 0} {
+    set string_net [$sram_clock getNet]
+    $sram_clock disconnect
+    $sram_clock connect $net
+    foreach buffer $delay_buffers {
+        set output_net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+    }
+}
+puts "sram clock: [llength $delay_buffers] delay buffers removed"
 detailed_placement
 
 # constraints again with the tree

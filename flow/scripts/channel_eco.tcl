@@ -8,6 +8,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance
-repair_routed [ord::get_db_block] build/channel/7_route.spef 0.06 0.0
+repair_routed [ord::get_db_block] build/channel/7_route 0.06 0.05
 check_antennas -report_file build/channel/8_eco_antenna.rpt
 write_db build/channel/8_eco.odb

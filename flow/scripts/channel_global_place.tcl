@@ -64,6 +64,12 @@ puts "scan chain of [llength $flops] flops"
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# port buffers
+# every port meets a buffer, so that its pin sees one known cell; the outputs drive the
+# top's wires along the spine
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+
 # electrical repair
 # scan_en and test_mode are freed for the repair alone, so that their nets get buffer trees,
 # and held again for timing in the functional mode

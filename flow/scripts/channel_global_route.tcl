@@ -47,7 +47,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/channel/6_congestion_repair.rpt
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 10
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_db build/channel/6_global_route.odb
 

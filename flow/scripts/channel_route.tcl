@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco.tcl
 read_db build/channel/6_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/channel_func.sdc
@@ -16,5 +17,6 @@ detailed_route \
     -output_drc build/channel/7_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+repair_routed_antennas
 check_antennas -report_file build/channel/7_antenna.rpt
 write_db build/channel/7_route.odb

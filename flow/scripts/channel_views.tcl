@@ -17,7 +17,7 @@ read_db build/channel/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/channel_func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef build/channel/final_$corner.spef
 
 # clock pin driver
 # write_timing_model would add the clock driver's delay to every arc, so the view is

@@ -10,9 +10,9 @@ proc placement_snapshot {block} {
     return $snapshot
 }
 
-proc repair_routed {block spef_file hold_margin setup_margin} {
+proc repair_routed {block spef_prefix hold_margin setup_margin} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef_file
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
     }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
@@ -61,8 +61,21 @@ proc repair_routed {block spef_file hold_margin setup_margin} {
     puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets rerouted"
     global_route -end_incremental
 
-    detailed_route -droute_end_iter 64 -verbose 1
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    detailed_route -droute_end_iter 64 -verbose 1
+    repair_routed_antennas
     check_placement -verbose
+}
+
+# antennas left by detailed routing
+# fillers make way for the diodes, and the router then joins them
+proc repair_routed_antennas {} {
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        remove_fillers
+        repair_antennas -iterations 5 -ratio_margin 30
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -droute_end_iter 64 -verbose 1
+    }
 }
