@@ -567,7 +567,14 @@ module raindrop_tb;
   endtask
 
   task automatic power_on();
+    // a simulator acts on an asynchronous reset's edge alone, and spi_sck is still, so rst_n falls
+    // from high once with the master selected, where the frame logic's own reset follows it
+    spi_cs_n = 0;
+    rst_n = 1;
+    #(1.0);
     rst_n = 0;
+    #(1.0);
+    spi_cs_n = 1;
     wait_words(6);
     check(strobe === 1'b0, $sformatf("strobe %b during rst_n", strobe));
     expect_restart = 1;
