@@ -1,10 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are at the slow corner
-(1.08 V, 125 C) with the specification's uncertainties and 5% derates, ideal
-clocks and placement parasitics; no run has reached global routing yet, so
-overflow and DRC counts are not available.
+One row for each run that decided something. Setup figures are at the slow
+corner (1.08 V, 125 C) and hold figures at the worst corner, with the
+specification's uncertainties and 5% derates. Runs 1 to 8 had ideal clocks and
+placement parasitics. From run 9 on, the figures of a routed level are
+sign-off's (``signoff run``, extracted parasitics), and its routing figures
+the flow's.
 
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflow DRC   area (placed cells, um2)
@@ -17,6 +19,9 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 6   352a918  channel    detailed placement  +0.144   0.000     --        --       --    590.40 x 635.04 um, 61.2%
 7   352a918  raindrop   detailed placement  +0.48    0.00      -0.51     --       --    503,340 cells, 54.7%
 8   d608b7f  raindrop   detailed placement  +0.50    0.00      -1.66     --       --    same floorplan, new channel views
+9   bd1c4c6  channel    sign-off, routed    -0.109   -0.109    +0.066    0        0     213,136 (cells)
+10  bd1c4c6+ channel    routed (flow only)  -0.065   -0.065    +0.073    0        0     flow's final report
+11  3b9d4ac  channel    sign-off, routed    +0.445   0.000     +0.070    0        0     213,850 (cells)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -24,4 +29,5 @@ Records:
 * :doc:`sizing`: cell counts of the first synthesis and the choice of six channels.
 * :doc:`floorplan-derivation`: outlines of both levels (runs 3 to 7).
 * :doc:`placement-timing`: the placed paths that led to RTL changes (runs 1, 2 and 4).
+* :doc:`channel-routing`: the channel's clock tree, routing and first sign-off runs (runs 9 to 11).
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
