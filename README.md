@@ -22,44 +22,45 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off**. It has been taken from RTL to detailed
-placement at both levels; clock trees, routing, GDS and the full sign-off runs
-are not built yet.
+The design is **not signed off**. The `channel` partition is routed to GDS
+and passes every physical and timing check of `signoff run
+signoff/channel.toml` (run 11, commit 3b9d4ac); it is not signed off because
+of the items below. The top level is being taken through its clock trees and
+routing; its full sign-off run is not done yet.
 
 | item | state | where |
 |---|---|---|
 | specification, interface, arithmetic, review table | written | `doc/` |
-| RTL of every unit at full size, `NUM_CHANNELS` = 6 | written | `rtl/`, commit 6cfefca on |
-| reference model and top-level bench, 12 runs | all pass; 40 to 45 s together in sign-off's build, over the 40 s budget (open) | `tb/`; sign-off bench 17 of 17 |
-| mutants | 23 of 30 caught (needs 26), 17 of 20 in control logic | open, `signoff/pending` |
-| four-state simulation (Icarus) | passes | `tests/xprop/` |
-| synthesis, both levels | done | `flow/scripts/synth.tcl` |
-| floorplan, power grid, placement, both levels | done, legal | `flow/scripts/`, runs 6 and 7 |
-| early sign-off (constraints), both levels | SIGNOFF PARTIAL, no failure | CI |
-| floorplan and scan target check | passes at both levels | `flow/checks/floorplan_targets.tcl` |
-| scan chains | channel stitched; top not stitched | open |
-| clock trees, routing, GDS, full sign-off, ECO | not started | open |
-| scan shift simulation, flat timing, smp_clk tree check, EM check | not written | open, `signoff/pending` |
-| channel size check | 9,915 logic cells against 9,000 | open, `signoff/pending` |
+| RTL of every unit at full size, `NUM_CHANNELS` = 6 | written | `rtl/` |
+| reference model and top-level bench, 12 runs | all pass on the RTL (sign-off bench 15 of 15 at the channel, run 11) | `tb/` |
+| bench run time | 40 to 45 s in sign-off's build, over the 40 s budget | open |
+| gate-level runs from random starts | fifo_overflow and fifo_underflow fail from every random start, on the RTL too; the other 10 tests pass | open, `signoff/pending` |
+| mutants | channel: pass (run 11); top: 23 of 30 caught (needs 26) at the last top run | open, `signoff/pending` |
+| coverage | channel: pass (run 11) | top not run yet |
+| channel: tree, routing, ECO, GDS, views | done; sign-off setup +0.445 ns, hold +0.070 ns, DRC, LVS and antenna clean | run 11, `runs/channel-routing.rst` |
+| channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
+| top: scan, trees, routing, GDS | in progress | open |
+| scan shift simulation, flat timing, smp_clk tree check, utilization, EM check | being written | open, `signoff/pending` |
 
 ## Targets and measured results
 
-Figures come from commits 352a918 and the SDC change after it (placement runs 6 to 8 in `runs/index.rst`)
-and the bench of commit c0c9b43 and later. Placement figures use ideal clocks
-and placement parasitics, so they are not sign-off figures.
+Channel figures are sign-off's from run 11 (commit 3b9d4ac, `runs/index.rst`).
+Top figures are from placement runs 6 to 8 (ideal clocks, placement
+parasitics), so they are not sign-off figures.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | placed WNS +0.144 ns (channel), +0.50 ns (top), slow corner, 5% derates | open: no tree, no routing |
-| hold, slow and fast corners | no violation | -1.66 ns at the top with ideal clocks (channel read-return registers, against the channel's views from an ideal clock) | open: for the clock tree stage |
+| core clock | 140 MHz (7.142 ns) | channel: setup +0.445 ns at the slow corner, extracted, 5% derates; top: placed WNS +0.50 ns | channel met; top open |
+| hold, slow and fast corners | no violation | channel: +0.070 ns (fast corner); top: not measured with a tree | channel met; top open |
 | sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | bench passes |
 | FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
 | tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
-| smp_clk insertion and skew | 3.5 ns, 0.5 ns | not measured (no tree) | open |
+| smp_clk insertion and skew | 3.5 ns, 0.5 ns | not measured (no top tree yet) | open |
 | starting utilization | 52%, square core | 51.9%, core 1,862.40 x 1,863.54 um | placed |
 | die | core-limited with seal ring | 2,574 um; pad ring alone needs 1,760 um | placed |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 in the placement settings | checked |
-| static IR drop | 3% (1% channel, 2% top) | channel 0.32% (estimate, floorplan stage); top not measured on this floorplan | open |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | checked |
+| static IR drop | 3% (1% channel, 2% top) | channel: passes sign-off's ir check (run 11); top not measured | channel met |
+| power | none set | channel 11.08 mW in the workload (run 11) | -- |
 | cells | about 31,000 | 22,008 top + 6 x 10,144 channel (first synthesis) | see `runs/sizing.rst` |
 
 ## Use
