@@ -675,6 +675,16 @@ module raindrop_tb;
     channel_write(n, MODEL_HI, 32'h0000_A53C ^ (32'h0000_1357 * n));
   endtask
 
+  // a short fixed band-1 code, because the code SRAM holds no defined value until the host writes it
+  task automatic fixed_code(int n);
+    logic [15:0] code[];
+    code = new[2];
+    code[0] = 16'hC3A5;
+    code[1] = 16'h0F96;
+    write_code(n, 2, code);
+    channel_write(n, B1_CODE_LEN, 31);
+  endtask
+
   task automatic arm_channel(int n, bit boc);
     channel_write(n, CH_CTRL, {29'd0, 1'b1, 1'b1, boc});
   endtask
@@ -1498,6 +1508,7 @@ module raindrop_tb;
     epoch_words = 1536;
     source.mode = 1;
     bring_up(epoch_words, 4, 64);
+    fixed_code(0);
     channel_write(0, B1_CARR_FREQ, 32'h1357_9BDF);
     channel_write(0, B1_CODE_FREQ, 32'h0123_4567);
     channel_write(0, B2_CARR_FREQ, 32'h2468_ACE0);
@@ -2328,6 +2339,7 @@ module raindrop_tb;
     epochs = 2;
     source.mode = 1;
     bring_up(epoch_words, epochs, 64);
+    fixed_code(0);
     channel_write(0, B1_CARR_FREQ, 32'h1357_9BDF);
     channel_write(0, B1_CODE_FREQ, 32'h0123_4567);
     channel_write(0, B2_CARR_FREQ, 32'h2468_ACE0);
