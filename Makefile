@@ -16,7 +16,7 @@ bench:
 	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench --out build/signoff/ci-bench
 
 mutants:
-	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-mutants
+	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-mutants
 
 xprop:
 	bash tests/xprop/run.sh

@@ -1,6 +1,6 @@
 #!/bin/bash
 # runs each continuous-integration step and prints one line per step and a summary;
-# the testbench and its mutants run beside the flow steps, which use 4 threads each
+# the testbench, its coverage and its mutants run beside the flow steps, which use 4 threads each
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
