@@ -308,12 +308,14 @@ module raindrop_tb;
   // one master process carries out every frame, so its code stands once
   bit          request_valid;
   bit          request_write;
+  int          request_edges;
   logic [14:0] request_address;
   logic [31:0] request_data;
   logic [31:0] request_result;
 
   initial begin
     request_valid = 0;
+    request_edges = 64;
     forever begin
       logic [63:0] frame;
       logic [31:0] read_data;
@@ -321,10 +323,10 @@ module raindrop_tb;
       frame = {request_write, request_address, 16'h0000, request_write ? request_data : 32'h0};
       read_data = 0;
       spi_cs_n = 0;
-      for (int k = 0; k < 64; k++) begin
-        spi_mosi = frame[63 - k];
+      for (int k = 0; k < request_edges; k++) begin
+        spi_mosi = (k < 64) ? frame[63 - k] : 1'b1;
         #(SPI_HALF);
-        if (k >= 32 && !request_write)
+        if (k >= 32 && k < 64 && !request_write)
           read_data[63 - k] = miso_now;
         else if (miso_checking)
           check(miso_now === 1'b0, $sformatf("spi_miso %b outside read data, edge %0d", miso_now, k));
@@ -361,6 +363,14 @@ module raindrop_tb;
     request_valid = 1;
     wait (!request_valid);
     read_data = request_result;
+  endtask
+
+  // a frame of another length than 64 edges
+  task automatic spi_frame_edges(input bit write, input logic [14:0] address, input logic [31:0] data, input int edges,
+                                 output logic [31:0] read_data);
+    request_edges = edges;
+    spi_frame(write, address, data, read_data);
+    request_edges = 64;
   endtask
 
   // host stream.events in word order, carried out by the model
@@ -734,6 +744,40 @@ module raindrop_tb;
     reg_write(IRQ_STATUS, 32'hFF);
   endtask
 
+  // a second arm while the code phase runs: the arm sample starts from phi 0 and cannot advance the chip, even
+  // when the running phase would carry there, and the replica restarts with chips c and c + 1; each channel is
+  // armed again in turn, and the epoch after its second arm is checked
+  int rearm_words[4] = '{0, 2, 4, 6};
+
+  task automatic rearm_channels(int epoch_words);
+    logic [31:0] fast_code;
+    // with an even epoch length the samples from an arm to any later mark are a multiple of 4, so phi there is
+    // 2^32 less their count, and this word carries at the mark sample
+    fast_code = 32'h3FFF_FFFF;
+    check(epoch_words % 2 == 0, "re-arm check needs an even epoch length");
+    for (int n = 0; n < channels; n++) begin
+      channel_write(n, B1_CARR_FREQ, $urandom);
+      channel_write(n, B1_CODE_FREQ, fast_code);
+      channel_write(n, B2_CARR_FREQ, $urandom);
+      channel_write(n, B2_CODE_FREQ, fast_code);
+      arm_channel(n, $urandom_range(1, 0));
+    end
+    wait_epochs(1);
+    for (int k = 0; k < channels + 2; k++) begin
+      int n;
+      n = k - 2;
+      wait_window(n >= 0 ? 11 : 1);
+      if (k < channels)
+        arm_channel(k, $urandom_range(1, 0));
+      if (n >= 0) begin
+        foreach (rearm_words[i])
+          check_dump(n, rearm_words[i], "second arm");
+        check_dump(n, (n % 2 == 0) ? 5 : 7, "second arm");
+      end
+      wait_epochs(1);
+    end
+  endtask
+
   // workload: every correlator against the model, all loops closed
   task automatic run_workload();
     logic [31:0] value;
@@ -753,9 +797,15 @@ module raindrop_tb;
     for (int j = 0; j < 2 * channels; j++)
       loop_write(3 * j + 1, gain_word($urandom_range(20, 13), $urandom_range(24, 17), $urandom_range(20, 13),
                                       $urandom_range(24, 17)));
-    for (int j = 0; j < 2 * channels; j++)
-      loop_write(3 * j, {32'($urandom_range(32'h1FFF_FFFF, 32'h0800_0000)),
-                         32'h1000_0000 + 32'($urandom_range(32'h0FFF_FFFF, 0))});
+    // the two code words of a channel are complements in bits 29:0, so the engine's writes carry each bit of the
+    // upper half of cfg_wdata at both values into every channel
+    for (int n = 0; n < channels; n++) begin
+      logic [31:0] code_word;
+      code_word = 32'($urandom_range(32'h1FFF_FFFF, 32'h0800_0000));
+      loop_write(6 * n, {code_word, 32'h1000_0000 + 32'($urandom_range(32'h0FFF_FFFF, 0))});
+      loop_write(6 * n + 3, {32'h3FFF_FFFF - code_word, 32'h1000_0000 + 32'($urandom_range(32'h0FFF_FFFF, 0))});
+    end
+    rearm_channels(epoch_words);
     for (int n = 0; n < channels; n++)
       arm_channel(n, $urandom_range(1, 0));
 
@@ -1121,9 +1171,21 @@ module raindrop_tb;
       int rotating[4] = '{0, 3, 4, 5};
       mark = timebase.next_second(edge_count);
       pps_pulse(mark + $urandom_range(40, 0) - 20);
+      // OBS_EN cleared and set again while a pass runs: that pass completes, and the track restarts after it
+      t = -1;
+      if (s == 3) begin
+        logic [31:0] unused;
+        frame_at(edge_time[edge_count - 1] + real'(mark + 61 - edge_count) * 2.0 * core_period, 1, CTRL, 0,
+                 unused);
+        add_event(0, CTRL, 0);
+        model_sync_to(mark + 1);
+        t = (model.observables.track_second + seconds_per_track - 1) % seconds_per_track;
+        reg_write(CTRL, 32'h4);
+      end
       wait_edge(mark + 1700);
       model_sync();
-      t = (model.observables.track_second + seconds_per_track - 1) % seconds_per_track;
+      if (t < 0)
+        t = (model.observables.track_second + seconds_per_track - 1) % seconds_per_track;
       n = s % channels;
       reg_read(IRQ_STATUS, value);
       check(value[IRQ_SECOND] === 1'b1, "IRQ_STATUS.SECOND not set after an observable pass");
@@ -1314,6 +1376,17 @@ module raindrop_tb;
     end
     check_reg(IRQ_ENABLE, 0, "IRQ_ENABLE restored");
 
+    // frame length: one edge short is discarded, edges after the 64th are ignored
+    spi_frame_edges(1, IRQ_ENABLE, 32'h5A, 63, value);
+    check_reg(IRQ_ENABLE, 0, "write frame of 63 edges discarded");
+    spi_frame_edges(1, IRQ_ENABLE, 32'hA5, 67, value);
+    check_reg(IRQ_ENABLE, 32'hA5, "write frame of 67 edges");
+    spi_frame_edges(0, IRQ_ENABLE, 0, 67, value);
+    check(value === 32'hA5, $sformatf("read frame of 67 edges: 0x%08h", value));
+    spi_frame_edges(0, ID, 0, 40, value);
+    check_reg(IRQ_ENABLE, 32'hA5, "after a read frame of 40 edges");
+    reg_write(IRQ_ENABLE, 0);
+
     // refusal during CORE_RESET, and an access in the first frame after it
     clear_irq();
     reg_write(IRQ_ENABLE, 1 << IRQ_REFUSED);
@@ -1380,6 +1453,16 @@ module raindrop_tb;
     check_reg(channel_address(1, 7), 16'h5B7D, "write during CHAN_RESET");
     reg_read(IRQ_STATUS, value);
     check(value[IRQ_REFUSED] === 1'b1, "IRQ_STATUS.REFUSED not set during CHAN_RESET");
+
+    // CHAN_RESET held through a CORE_RESET: the channel stays refused after the core leaves reset
+    reg_write(CHAN_RESET, 32'h2);
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    check_reg(channel_address(1, 7), REFUSED_VALUE, "CHAN_RESET held through CORE_RESET");
+    check_reg(channel_address(0, 7), 16'h2468, "other channel after CORE_RESET with CHAN_RESET held");
+    reg_write(CHAN_RESET, 0);
+    check_reg(channel_address(1, 7), 16'h5B7D, "first frame after CHAN_RESET held through CORE_RESET");
+    check_reg(channel_address(1, B1_CODE_LEN), 1022, "channel reset by CHAN_RESET and CORE_RESET");
     reg_write(IRQ_ENABLE, 0);
   endtask
 
@@ -1388,6 +1471,7 @@ module raindrop_tb;
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] epochs_before;
+    int strobes_before;
     longint mark;
     int epoch_words;
     source.mode = 1;
@@ -1412,28 +1496,35 @@ module raindrop_tb;
     channel_read(0, EPOCH_COUNT, epochs_before);
     reg_read(EPOCH_SAMPLES, value);
     check(value === 2 * epoch_words, $sformatf("EPOCH_SAMPLES %0d", value));
+    strobes_before = strobes_seen;
     wait_seconds(2);
     wait_window(4);
     reg_read(SECOND_COUNT, value);
     check(value === previous + 2, $sformatf("SECOND_COUNT went from %0d to %0d over two seconds", previous, value));
+    // a strobe that never falls also never rises again, which the width check alone can't see
+    check(strobes_seen == strobes_before + 2, $sformatf("%0d strobes over two seconds", strobes_seen - strobes_before));
     channel_read(0, EPOCH_COUNT, value);
     model_sync_to(timebase.next_epoch(frame_read_edge) - 1);
     check(value === {16'd0, model.channel[0].epoch_count},
           $sformatf("EPOCH_COUNT %0d, %0d epoch marks since rst_n", value, model.channel[0].epoch_count));
 
-    // load mid-second; the new lengths start at the next second mark
+    // load mid-second; the new lengths start at the next second mark, and an odd epoch length ends inside
+    // an aligned group of eight word counts
     wait_edge(timebase.next_second(edge_count) + 1600);
-    reg_write(EPOCH_WORDS, 1600);
+    reg_write(EPOCH_WORDS, 1601);
     reg_write(EPOCHS_PER_SEC, 2);
     reg_write(STROBE_WORDS, 37);
     reg_write(TIMEBASE_LOAD, 1);
-    timebase.load(frame_end_edge, 1600, 2, 37);
+    timebase.load(frame_end_edge, 1601, 2, 37);
     check(strobes_seen > 0, "no strobe seen");
+    strobes_before = strobes_seen;
     wait_seconds(3);
+    check(strobes_seen == strobes_before + 3,
+          $sformatf("%0d strobes over three seconds", strobes_seen - strobes_before));
     wait_window(2);
     reg_read(EPOCH_SAMPLES, value);
-    check(value === 3200, $sformatf("EPOCH_SAMPLES %0d after the load", value));
-    check(timebase.seconds[$].epoch_words == 1600, "bench timebase did not take the load");
+    check(value === 3202, $sformatf("EPOCH_SAMPLES %0d after the load", value));
+    check(timebase.seconds[$].epoch_words == 1601, "bench timebase did not take the load");
 
     // strobe_clk is smp_clk
     for (int i = 0; i < 20; i++) begin
@@ -1447,7 +1538,7 @@ module raindrop_tb;
 
     // a restart with the reset lengths, again from the register file
     restart_timebase(1536, 4, 1);
-    wait_seconds(2);
+    wait_seconds(1);
   endtask
 
   // 1PPS tags: near the mark on both sides, missing, double, both ends of the window
@@ -1730,11 +1821,16 @@ module raindrop_tb;
     check_dump(0, 0, "channel 0 during CHAN_RESET of channel 1");
     check_resumed("after CHAN_RESET", 2);
 
-    // rst_n in mid-traffic, then a frame at once
+    // rst_n in mid-traffic, then a frame at once; irq is held high by a pending EPOCH bit beforehand
+    reg_write(IRQ_ENABLE, 1 << IRQ_EPOCH);
     wait_window(2);
     source.mode = 2;
     wait_words(60);
+    check(irq === 1'b1, "irq low with EPOCH pending and enabled");
+    // this is a falling edge of core_clk, half a period from the next rising one
     rst_n = 0;
+    #(1.0);
+    check(irq === 1'b0, "irq still high 1 ns after rst_n fell");
     model_sync();
     stream.hold_edge = edge_count;
     source.mode = 3;
@@ -1763,6 +1859,38 @@ module raindrop_tb;
     quiet_channel(1);
     wait_epochs(1);
     check_resumed("after rst_n", 2);
+    test_mode_release();
+  endtask
+
+  // scan_en high as rst_n rises latches test mode, which bypasses the reset synchronizers, so the sample
+  // domain captures its first word, with both marks, at the first edge; rst_n with scan_en low leaves it
+  task automatic test_mode_release();
+    longint rise_edge;
+    prepare_rst_n();
+    rst_n = 0;
+    scan_en = 1;
+    wait_words(3);
+    expect_restart = 1;
+    @(negedge smp_clk);
+    #(1.0);
+    rst_n = 1;
+    rise_edge = edge_count;
+    #(0.5);
+    scan_en = 0;
+    wait_words(8);
+    check(restart_seen && restart_origin == rise_edge,
+          $sformatf("test mode: first mark at word %0d, expected %0d", restart_origin, rise_edge));
+    check_reg(ID, 32'h52440100 | channels, "first frame in test mode");
+
+    prepare_rst_n();
+    rst_n = 0;
+    wait_words(3);
+    expect_restart = 1;
+    release_reset();
+    wait_words(8);
+    check(restart_seen && restart_origin == reset_rule_edge,
+          $sformatf("after test mode: first mark at word %0d, expected %0d", restart_origin, reset_rule_edge));
+    check_reg(ID, 32'h52440100 | channels, "first frame after test mode");
   endtask
 
   // rst_n for its minimum of two smp_clk periods, starting at a given time
@@ -1865,6 +1993,22 @@ module raindrop_tb;
       frame_at(edge_63, 1, TIMEBASE_LOAD, 1, unused);
       after_rst_n("rst_n after a timebase load");
       check_reg(EPOCH_WORDS, 70000, "EPOCH_WORDS after rst_n");
+    end
+
+    // rst_n together with SMP_RESET and CORE_RESET, across the write that sets them and their handshake
+    for (int k = first; k < 14; k += 2) begin
+      realtime edge_63;
+      string what;
+      what = $sformatf("rst_n %0d cycles after SMP_RESET and CORE_RESET", k);
+      edge_63 = $realtime + 200.0 + 63 * 2 * SPI_HALF + SPI_HALF;
+      prepare_rst_n();
+      rst_pulse_at(edge_63 + real'(k) * core_period);
+      frame_at(edge_63, 1, CTRL, 32'h3, unused);
+      after_rst_n(what);
+      check_reg(CTRL, 0, what);
+      check_reg(channel_address(channels - 1, B1_CODE_LEN), 1022, what);
+      reg_read(STATUS, value);
+      check(value[1:0] === 2'b00, $sformatf("%s: STATUS 0x%08h", what, value));
     end
     spi_tail = SPI_HALF;
     restart_timebase(epoch_words, 2, 64);
@@ -2199,6 +2343,45 @@ module raindrop_tb;
       end
     end
 
+    // host accesses that meet a fetch: a one-chip code at the fastest code word fetches in every fourth cycle, so
+    // frames stepped by one core cycle meet it; words 1 to 8 are outside the code and never reach the replica
+    begin
+      realtime spacing;
+      realtime first;
+      logic [15:0] data[8];
+      logic [31:0] unused;
+      channel_write(1, B1_CODE_LEN, 0);
+      channel_write(1, B1_CODE_FREQ, 32'h3FFF_FFFF);
+      channel_write(1, CH_CTRL, 32'h2);
+      wait_epochs(1);
+      spacing = 480.0 * core_period;
+      first = $realtime + 200.0 + 64.0 * 2.0 * SPI_HALF;
+      for (int i = 0; i < 8; i++) begin
+        realtime edge_63;
+        edge_63 = first + real'(2 * i) * spacing + real'(i) * core_period;
+        data[i] = 16'($urandom);
+        frame_at(edge_63, 1, channel_address(1, 1 + i), {16'd0, data[i]}, unused);
+        add_event(0, channel_address(1, 1 + i), {48'd0, data[i]});
+        frame_at(edge_63 + spacing, 0, channel_address(1, 1 + i), 0, value);
+        check(value === {16'd0, data[i]}, $sformatf("code word %0d reads 0x%04h after writing 0x%04h, step %0d",
+                                                   1 + i, value, data[i], i));
+      end
+
+      // arms whose chip prefetch competes with the fetches; each code write makes the arm chips stale
+      for (int r = 0; r < 3; r++) begin
+        wait_window(2);
+        channel_write(1, 9 + r, 16'($urandom));
+        channel_write(1, CH_CTRL, 32'h2);
+        wait_epochs(1);
+      end
+      for (int e = 0; e < 2; e++) begin
+        wait_window(4);
+        check_dump(1, 0, "code memory fetch contention");
+        check_dump(1, 1, "code memory fetch contention");
+        wait_epochs(1);
+      end
+    end
+
     // host and observable engine on channel 0's smoothed code, coarse steps over the pass
     begin
       logic [63:0] snapshot[64];
@@ -2391,6 +2574,10 @@ module raindrop_tb;
         offset = found - (target - offset);
       $display("fifo_overflow: extra word aimed at %0d, dropped %0d, mark of that epoch on word %0d", target, found,
                mark_word);
+      // every burst leaves the clocks in the phase it found and the full FIFO at the same level, so once the
+      // first trial has set the offset, the drop must not move with the pointer values
+      if (trial > 0)
+        check(found == target, $sformatf("extra word aimed at word %0d dropped word %0d", target, found));
       if (trial > 0 && found == target) begin
         check(mark_word == target + 1, $sformatf("mark of dropped word %0d went to word %0d", target, mark_word));
         wait_window(3);

@@ -32,11 +32,10 @@ routing; its full sign-off run is not done yet.
 |---|---|---|
 | specification, interface, arithmetic, review table | written | `doc/` |
 | RTL of every unit at full size, `NUM_CHANNELS` = 6 | written | `rtl/` |
-| reference model and top-level bench, 12 runs | all pass on the RTL (sign-off bench 15 of 15 at the channel, run 11) | `tb/` |
-| bench run time | 40 to 45 s in sign-off's build, over the 40 s budget | open |
-| gate-level runs from random starts | fifo_overflow and fifo_underflow fail from every random start, on the RTL too; the other 10 tests pass | open, `signoff/pending` |
-| mutants | channel: pass (run 11); top: 23 of 30 caught (needs 26) at the last top run | open, `signoff/pending` |
-| coverage | channel: pass (run 11) | top not run yet |
+| reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build (`rtl_simulation_s`), within the 40 s budget | `tb/` |
+| gate-level runs from random starts | channel: 24 of 24 pass on its synthesized and final netlists (`--only gatesim`, commit 3ab0920) | top not run yet |
+| mutants | top: 29 of 30 caught (needs 26), 19 of 20 in control logic | `make mutants` |
+| coverage | lines 99.7%, branches 99.2% at the top; lines 100%, branches 99.5% in the channel | `make mutants` |
 | channel: tree, routing, ECO, GDS, views | done; sign-off setup +0.445 ns, hold +0.070 ns, DRC, LVS and antenna clean | run 11, `runs/channel-routing.rst` |
 | channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
 | top: scan, trees, routing, GDS | in progress | open |
