@@ -8,7 +8,7 @@ RAINDROP_DIR := build/raindrop
 CHANNEL_MODES := func shift
 
 .PHONY: synth-channel synth-raindrop floorplan-channel pdn-channel global-place-channel place-channel
-.PHONY: cts-channel global-route-channel route-channel eco-channel final-channel
+.PHONY: cts-channel global-route-channel route-channel eco-channel final-channel image-channel
 .PHONY: checks-channel early-channel ci-channel views-channel content-stamps
 
 synth-channel: $(CHANNEL_DIR)/synth.v
@@ -137,6 +137,12 @@ $(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/final.stamp
 $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/scripts/stream_gds.py
 	@echo "gds stream of channel"
 	@$(call stream,channel,$(CHANNEL_DIR)/final.def,$@,,) > $(CHANNEL_DIR)/stream.log 2>&1 || (tail -n 20 $(CHANNEL_DIR)/stream.log; exit 1)
+
+# layout picture of the routed channel
+image-channel: $(CHANNEL_DIR)/final.png
+
+$(CHANNEL_DIR)/final.png: $(CHANNEL_DIR)/final.odb flow/scripts/raindrop_image.tcl
+	$(call run_openroad,flow/scripts/raindrop_image.tcl,$(CHANNEL_DIR)/image.log,IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen)
 
 # channel views for the top
 # abstract and timing views from the routed channel, one session a corner

@@ -62,6 +62,11 @@ Fixes
 Results
 -------
 
+.. image:: channel_routed.png
+
+The routed channel of run 11 (``make image-channel``), code SRAM at the north
+edge and ports on the south edge.
+
 ========================== ================= ================= =================
 figure                     run 9 (bd1c4c6)   run 10            run 11 (3b9d4ac)
 ========================== ================= ================= =================
