@@ -262,23 +262,24 @@ Floorplan
 ---------
 
 The outlines of both levels are derived together from the areas of the
-first synthesis with scan flip-flops (record Floorplan derivation in runs/,
-commit 352a918). The starting utilization of 52% counts every standard cell,
-partitions included, and every SRAM against the core.
+frozen netlists with scan flip-flops, as the floorplan stages compute them.
+The starting utilization of 52% counts every standard cell, partitions
+included, and every SRAM against the core, which is square to the row and
+site grid.
 
 ============================================ ===================
 figure                                       value
 ============================================ ===================
-channel standard cells                       182,041 um2
+channel standard cells                       183,300 um2
 code SRAM                                    28,127 um2
 top standard cells                           440,966 um2
 loop and observable SRAMs                    100,978 um2
-all cells and SRAMs, six channels            1,802,951 um2
-core at 52%                                  1,862.40 x 1,863.54 um
-die, with pad ring, bond pads and seal ring  2,574 um square
+all cells and SRAMs, six channels            1,810,506 um2
+core at 52%                                  1,866.24 x 1,867.32 um
+die, with pad ring, bond pads and seal ring  2,578 um square
 channel outline                              590.40 x 635.04 um
-channel at the start                         58.4%
-spine                                        593.46 um
+channel at the start                         58.7%
+spine                                        597.24 um
 ============================================ ===================
 
 The 14 pads of a side need only 1,760 um with their corners, so the die is
@@ -291,7 +292,7 @@ in runs/), so the channel count is six and the spine is taller than the plan's
 A horizontal spine runs across the middle of the core. Three channels stand
 above it and three below, with 20 um power channels between neighbours. The
 rows take 3 x 590.40 + 2 x 20 = 1,811 um of the core width, and the two rows
-and the spine 2 x 635.04 + 593.46 = 1,864 um of its height.
+and the spine 2 x 635.04 + 597.24 = 1,867 um of its height.
 
 ============================== ==============================================================
 object                         placement (x from the west core edge)

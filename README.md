@@ -41,6 +41,14 @@ routing; its full sign-off run is not done yet.
 | top: scan, trees, routing, GDS | in progress | open |
 | scan shift simulation, flat timing, smp_clk tree check, utilization, EM check | being written | open, `signoff/pending` |
 
+## RTL freeze
+
+The RTL is frozen at commit 9643c5a, the last change to `rtl/`; the bench,
+constraints and flow go on changing. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed here. The die and core
+outline derived from the frozen netlists is in the Floorplan section of the
+specification.
+
 ## Targets and measured results
 
 Channel figures are sign-off's from run 11 (commit 3b9d4ac, `runs/index.rst`).
@@ -55,8 +63,8 @@ parasitics), so they are not sign-off figures.
 | FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
 | tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
 | smp_clk insertion and skew | 3.5 ns, 0.5 ns | not measured (no top tree yet) | open |
-| starting utilization | 52%, square core | 51.9%, core 1,862.40 x 1,863.54 um | placed |
-| die | core-limited with seal ring | 2,574 um; pad ring alone needs 1,760 um | placed |
+| starting utilization | 52%, square core | 52.0%, core 1,866.24 x 1,867.32 um, from the frozen netlists | floorplan |
+| die | core-limited with seal ring | 2,578 um square; the pad ring alone needs 1,760 um | floorplan |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | checked |
 | static IR drop | 3% (1% channel, 2% top) | channel: passes sign-off's ir check (run 11); top not measured | channel met |
 | power | none set | channel 11.08 mW in the workload (run 11) | -- |
