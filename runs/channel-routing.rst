@@ -93,3 +93,23 @@ modes at all three corners, electrical, clocks, antenna, grid, routing, DRC
 (density not checked by sign-off), LVS (the SRAM as a black box), crossings
 and equivalence. The open items of the channel are listed in
 ``signoff/pending`` and in the README.
+
+Run 12: sign-off OPEN
+---------------------
+
+Commit 62f523e, the same layout as run 11 with the bench of commits 5adab6e,
+3ab0920 and 5cfd07a. Run 11's gate-level check had failed every test from
+sign-off's random starts. The cause was in the bench: spi_cs_n idled high from
+time 0, so the SPI frame logic's asynchronous reset never saw an edge and the
+first frame read 0, and the FIFO tests armed band 1 without writing its code
+SRAM, which has no defined content. With those mended, ``signoff run
+signoff/channel.toml`` ends:
+
+::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN channel (not signed off): 27 passed; open: size
+
+The one open item is the channel's size (9,991 cells against the limits'
+9,000), listed in ``signoff/pending``. Power in the workload is 11.29 mW.

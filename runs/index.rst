@@ -22,6 +22,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 9   bd1c4c6  channel    sign-off, routed    -0.109   -0.109    +0.066    0        0     213,136 (cells)
 10  bd1c4c6+ channel    routed (flow only)  -0.065   -0.065    +0.073    0        0     flow's final report
 11  3b9d4ac  channel    sign-off, routed    +0.445   0.000     +0.070    0        0     213,850 (cells)
+12  62f523e  channel    sign-off OPEN       +0.445   0.000     +0.070    0        0     same layout; bench, gate-level, mutants pass
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
