@@ -22,10 +22,9 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off**. The `channel` partition is routed to GDS
-and passes every physical and timing check of `signoff run
-signoff/channel.toml` (run 11, commit 3b9d4ac); it is not signed off because
-of the items below. The top level is being taken through its clock trees and
+The design is **not signed off**. The `channel` partition is routed to GDS,
+and `signoff run signoff/channel.toml` gives SIGNOFF OPEN with 27 checks
+passed and only its size open (run 12, commit 62f523e). The top level is being taken through its clock trees and
 routing; its full sign-off run is not done yet.
 
 | item | state | where |
@@ -33,7 +32,7 @@ routing; its full sign-off run is not done yet.
 | specification, interface, arithmetic, review table | written | `doc/` |
 | RTL of every unit at full size, `NUM_CHANNELS` = 6 | written | `rtl/` |
 | reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build (`rtl_simulation_s`), within the 40 s budget | `tb/` |
-| gate-level runs from random starts | channel: 24 of 24 pass on its synthesized and final netlists (`--only gatesim`, commit 3ab0920) | top not run yet |
+| gate-level runs from random starts | channel: 24 of 24 pass on its synthesized and final netlists (run 12) | top not run yet |
 | mutants | top: 29 of 30 caught (needs 26), 19 of 20 in control logic | `make mutants` |
 | coverage | lines 99.7%, branches 99.2% at the top; lines 100%, branches 99.5% in the channel | `make mutants` |
 | channel: tree, routing, ECO, GDS, views | done; sign-off setup +0.445 ns, hold +0.070 ns, DRC, LVS and antenna clean | run 11, `runs/channel-routing.rst` |
@@ -51,7 +50,7 @@ specification.
 
 ## Targets and measured results
 
-Channel figures are sign-off's from run 11 (commit 3b9d4ac, `runs/index.rst`).
+Channel figures are sign-off's from run 12 (commit 62f523e, `runs/index.rst`).
 Top figures are from placement runs 6 to 8 (ideal clocks, placement
 parasitics), so they are not sign-off figures.
 
@@ -67,7 +66,7 @@ parasitics), so they are not sign-off figures.
 | die | core-limited with seal ring | 2,578 um square; the pad ring alone needs 1,760 um | floorplan |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | checked |
 | static IR drop | 3% (1% channel, 2% top) | channel: passes sign-off's ir check (run 11); top not measured | channel met |
-| power | none set | channel 11.08 mW in the workload (run 11) | -- |
+| power | none set | channel 11.29 mW in the workload (run 12) | -- |
 | cells | about 31,000 | 22,008 top + 6 x 10,144 channel (first synthesis) | see `runs/sizing.rst` |
 
 ## Use
