@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 -include flow/raindrop.mk
+include flow/checks.mk
 
 .PHONY: test ci bench mutants xprop early floorplan-check place signoff-check
 

@@ -138,3 +138,288 @@ routed channel:
 Bad inputs, each of which failed with exit status 1:
 
 ======================================================= ======================================================
+
+Scan shift simulation
+---------------------
+
+``tests/scan/run.sh`` (``make scan-channel``, ``make scan-raindrop``) traces
+every chain of a final netlist from its ``scan_in`` port to its ``scan_out``
+port with ``tests/scan/chains.py``, through buffers, delay cells, inverters,
+lockup latches, pads and the channels' own chains, and fails on a chain that
+breaks, forks, ends at another port or leaves a flip-flop out. It then
+simulates the netlist in Verilator with cell models written by Yosys from the
+typical Liberty (the clock gates, which that leaves out, are modelled in
+``tests/scan/cells.v``) and the kit's SRAM models, from a random start state.
+The test mode is latched with ``rst_n`` low and ``scan_en`` high, and the
+clocks are then pulsed in phase at 25 MHz. Every chain is flushed with 0s,
+1s, alternating bits and a pattern of its own, followed by one capture cycle
+and a second stream, and every bit at ``scan_out`` is compared. Each reset or
+set pin that falls after the reset is released counts as a failure.
+
+On the channel's final netlist of run 12 it passed:
+
+::
+
+    chain scan_in scan_out flops 1737 latches 0 inverted 0
+    chain 0: 1737 flops, 10424 bits checked, 0 mismatches
+    reset or set pins leaving 1 after reset release: 0
+    SCAN PASS: 1 chains of 1737 to 1737 flops, no reset during shift and capture
+
+On the routed top (``6_route.odb``, written as a netlist) with the same
+channel netlist in its six copies it failed, because Verilator stops on the
+netlist:
+
+::
+
+    %Error: build/raindrop/final.v:148386:8: Found definition of 'core_clk_balance_2' as a CELL but expected a variable
+    SCAN FAIL: verilator
+
+The top's clock-tree script gives 37 buffers (``core_clk_channel_root``,
+``core_clk_column_*``, ``core_clk_balance_*``, ``strobe_clk_branch_*`` and
+``strobe_delay_*``) the names of their output nets, which Verilog does not
+allow. Sign-off's Yosys stops on the same names, and its extraction leaves 34
+of those nets without parasitics. In a scratch copy of the netlist with those
+instances renamed the simulation passed in 1 minute 34 seconds:
+
+::
+
+    chain scan_in[0] scan_out[0] flops 3654 latches 0 inverted 0
+    chain scan_in[1] scan_out[1] flops 3654 latches 0 inverted 0
+    chain scan_in[2] scan_out[2] flops 3654 latches 0 inverted 0
+    chain scan_in[3] scan_out[3] flops 3655 latches 2 inverted 0
+    SCAN PASS: 4 chains of 3654 to 3655 flops, no reset during shift and capture
+
+An earlier channel netlist (global route, commit bd1c4c6) also passed
+through a hand-written top with two channels in each of chains 0 to 2 and
+four top flip-flops in three clock domains, two lockup latches and an
+inverting output in chain 3 (chains of 3475, 3475, 3475 and 4).
+
+Bad inputs, made from that earlier channel netlist and the hand-written top,
+each of which failed with exit status 1:
+
+=============================================================== ==========================================================
+input                                                           result
+=============================================================== ==========================================================
+channel with its reset mux select tied 0 (no test bypass)       1736 resets, 6079 of 10424 bits wrong
+channel with one flip-flop's ``SCE`` tied low                   0 resets, 6079 of 10424 bits wrong
+channel with one flip-flop's ``SCD`` moved to an undriven net   ``net dmp_data[16] after 1635 flops reaches nothing``
+channel chain length given as 1736                              5210 of 10418 bits wrong
+hand-written top with the ends of chains 0 and 1 swapped        ``scan_in[0] ends at scan_out[1]``
+hand-written top with one channel's ``test_mode`` tied low      1736 resets, 12162 bits wrong in chain 1 only
+=============================================================== ==========================================================
+
+The simulation has no delays, so a missing lockup latch or a hold race shows
+only in the shift mode's timing, not here.
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.tcl`` (``make flat-timing``) reads the top's final
+netlist and each channel copy from the channel's final netlist into OpenSTA,
+with the top's mode constraints, propagated clocks, the top's extracted
+parasitics and the channel's for each copy (``read_spef -path``). It runs
+once for each mode (func, shift) and corner (slow, fast), reports setup and
+hold WNS and TNS over every path group (recovery and removal included), and
+fails on negative slack or on any driver with a load but no parasitics. Both
+levels' netlists and parasitics are those of a sign-off run (its
+``layout/final.v`` and ``parasitics/CORNER.spef``).
+
+The channel's netlist and parasitics are those of its full sign-off run
+(run 12). The top's come from ``signoff run signoff/raindrop.toml --only
+parasitics --out build/signoff/raindrop-par`` on the routed top
+(``6_route.odb``), which itself failed: 34 of 30876 loaded nets, clock nets
+named like their buffers (see above), have no parasitics. The flat check failed in all four runs:
+
+::
+
+    FLAT FAIL (func slow): 6 channel copies, setup WNS -16.727 TNS -66.822 ns, hold WNS 0.155 TNS 0.000 ns, 86 loaded drivers without parasitics
+    FLAT FAIL (func fast): 6 channel copies, setup WNS -14.344 TNS -56.374 ns, hold WNS -0.207 TNS -0.207 ns, 86 loaded drivers without parasitics
+    FLAT FAIL (shift slow): 6 channel copies, setup WNS 5.316 TNS 0.000 ns, hold WNS -1.845 TNS -167.929 ns, 86 loaded drivers without parasitics
+    FLAT FAIL (shift fast): 6 channel copies, setup WNS 6.433 TNS 0.000 ns, hold WNS -0.817 TNS -78.448 ns, 86 loaded drivers without parasitics
+
+The 86 drivers are on those same nets. The reader joins a name that is both
+a cell and a net to the wrong object, so four channels' ``core_clk`` pins hang
+on a net without a driver. The other misses:
+
+======================================================== ============ ======== =============================================
+path                                                     mode, corner slack ns note
+======================================================== ============ ======== =============================================
+``scan_in[*]`` to ``SCD`` pins                           func, slow   -16.73   20 ns input delay against one core_clk period
+``u_core.cfg_read_chan[0]`` to ``u_core.cfg_return[12]`` func, slow   -1.59    ``_22497_`` (a22oi_1) drives 0.42 pF, 4.15 ns
+to ``u_core.u_host_if.answer_data[4]``                   func, slow   -1.06
+to ``u_core.u_track_engine.code_error[*]``               func, slow   -0.04
+``strobe`` output, hold                                  func, fast   -0.21
+to ``u_core.u_host_if.request_wdata[*]``, hold           shift, slow  -1.85    TNS -167.9 ns
+======================================================== ============ ======== =============================================
+
+The figures on the ``cfg_return``, ``answer_data``, ``code_error`` and
+``strobe`` paths are from a second run with the functional constraints as
+they were changed for the top's routing (``FLAT_SDC``). Those bound
+``scan_in`` by a ``set_max_delay`` of 27.142 ns, which removes the ``scan_in``
+misses and leaves a setup WNS of -1.592 ns (slow) and a hold WNS of -0.207 ns
+(fast). The channel's own sign-off gave setup +0.445 ns and hold +0.070 ns.
+
+In a scratch copy of the routed database with the 37 instances renamed
+(``_cell`` appended), sign-off's extraction annotated every net, and the
+flat check gave with the functional constraints of the top's routing:
+
+=========== ============ ============ ========================== ==========================
+mode        setup WNS ns hold WNS ns  worst setup in a channel   worst hold in a channel
+=========== ============ ============ ========================== ==========================
+func, slow  -1.622       +0.155       +0.44 (``arm_chip_next``)  +0.24 (SRAM ``A_DIN[15]``)
+func, fast  +3.488       -0.078       +4.41                      +0.06 (SRAM ``A_DIN[15]``)
+shift, slow +5.316       -1.964       +10.48                     +0.24
+shift, fast +6.433       -0.851       +16.46                     +0.06
+=========== ============ ============ ========================== ==========================
+
+Every miss there is on the top's own paths (``cfg_return[12]``, ``strobe``,
+the shift-mode ``request_wdata`` crossing). The worst hold inside a channel,
++0.06 ns at the fast corner, is 10 ps below the channel's own sign-off figure.
+
+Bad inputs, run on the top's clock-tree database with parasitics estimated
+from placement and the earlier channel (92 drivers without parasitics with
+the whole file), each of which failed with exit status 1:
+
+==================================================== ===================================================================
+input                                                result
+==================================================== ===================================================================
+channel parasitics without the net ``channel_rst_n`` 98 loaded drivers without parasitics (one more in each copy)
+channel folder without ``parasitics/``               ``no file .../parasitics/slow_1p08V_125C.spef``
+mode ``test``                                        ``no file constraints/raindrop_test.sdc``
+==================================================== ===================================================================
+
+No input has passed yet, so a failure on slack alone has not been shown
+against a passing run.
+
+smp_clk insertion and skew
+--------------------------
+
+``flow/checks/smp_clock.tcl`` (``make smp-clock``) loads one corner a session
+(slow, typical, fast) with the top's database, the channel's timing view of
+that corner, the functional constraints and the sign-off run's parasitics of
+that corner. It takes the late arrival of the rising edge, with the
+constraints' 5% derate, at the clock pin of every flip-flop that ``smp_clk``
+clocks, less the arrival at the pad's outer pin, so the board's driver is left
+out. Insertion must be at most 3.5 ns at every flip-flop and the spread of
+those arrivals at most 0.5 ns.
+
+On the routed top (``6_route.odb``) with the parasitics of the
+``--only parasitics`` run above it passed at every corner:
+
+::
+
+    SMP_CLK PASS (slow): 525 flip-flops, insertion 1.080 to 1.218 ns (limit 3.5), skew 0.138 ns (limit 0.5)
+    SMP_CLK PASS (typ): 525 flip-flops, insertion 0.680 to 0.772 ns (limit 3.5), skew 0.092 ns (limit 0.5)
+    SMP_CLK PASS (fast): 525 flip-flops, insertion 0.457 to 0.526 ns (limit 3.5), skew 0.068 ns (limit 0.5)
+
+The nets of the tree to these flip-flops are not among the 37 clashing
+names, which are all on the ``core_clk`` trunk and on the ``strobe_clk``
+branch.
+
+Bad inputs, each of which failed with exit status 1:
+
+=============================================== ================================================================
+input                                           result
+=============================================== ================================================================
+placed top, before the clock tree               slow: insertion 1.293 to 5.727 ns, skew 4.433 ns
+sign-off folder without parasitics              ``no file .../parasitics/slow_1p08V_125C.spef``, each corner
+=============================================== ================================================================
+
+Starting utilization
+--------------------
+
+``flow/checks/utilization.tcl`` (``make utilization``) adds every standard
+cell of the top's floorplan (scan flip-flops included), the cells of the
+channel's floorplan once for each copy, and every SRAM, and divides by the
+core area. Pads, fill and decap cells are left out. The target is the
+specification's 52%. The top's core is derived from this same cell area and
+only rounding to the site and row grid moves the figure, by less than 0.25
+points, so the check allows 51.5 to 52.5%. The core must also be square to
+within one row (3.78 um). On the floorplan of the routed top and the
+channel's floorplan of run 12 it passed:
+
+::
+
+    top standard cells                440966 um2
+    channel standard cells            183300 um2 x 6
+    srams                             269741 um2
+    core                          1866.24 x 1867.32 um
+    core sides differ by 1.08 um (one row is 3.78 um)
+    UTILIZATION PASS: 51.95% of the core, within 51.5 to 52.5%
+
+Bad inputs, each of which failed with exit status 1:
+
+=============================================== ================================================================
+input                                           result
+=============================================== ================================================================
+top floorplan with the core 6 um narrower       52.12%, but the sides differ by 7.08 um
+top floorplan with the core 40 um narrower      53.09%, sides differ by 41.08 um
+channel's final database for its floorplan      57.09% (tree, repair and hold buffers counted)
+no channel database                             ``no database in CHANNEL_DB``
+=============================================== ================================================================
+
+Current density
+---------------
+
+``flow/checks/electromigration.py`` (``make electromigration-channel``,
+``make electromigration-raindrop``) reads every ``NET.current.csv`` that the
+sign-off run's ``ir`` check wrote (amperes for each segment of the grid
+model) and the DC limits (``DCCURRENTDENSITY AVERAGE``) of the kit's
+technology LEF, in mA per um of width on metal and mA per cut on vias. Each
+metal segment is matched to the supply net's wire or pin shape that holds
+both of its ends, and its current divided by that shape's width; each via
+segment is matched to the via arrays that touch it, and its current divided
+by the smallest cut count. A segment that matches no shape, a line that does
+not parse, a layer without a limit or a density over the limit fails the
+check.
+
+On the current files of the channel's full sign-off run (run 12) it passed:
+
+::
+
+    VDD: 67425 segments, 0 over their limit, 0 not found in the layout
+      Metal1        0.09746 mA/um      limit 1    9.75%  at (431.44, 177.66)
+      Via1         0.007372 mA per cut limit 0.4    1.84%  at (222.48, 26.46)
+    VSS: 65327 segments, 0 over their limit, 0 not found in the layout
+      Metal1         0.1165 mA/um      limit 1   11.65%  at (466.93, 514.08)
+    EM PASS: worst 11.6% of the limit (VSS Metal1), VDD VSS
+
+The bad inputs below were made from the current files of an earlier channel
+(commit bd1c4c6, ``signoff run signoff/channel.toml --only ir,parasitics``),
+which passed at 12.2%.
+
+Bad inputs, each of which failed with exit status 1:
+
+=============================================== ================================================================
+input                                           result
+=============================================== ================================================================
+VDD currents multiplied by 20                   201 segments over the limit, worst 197.8% (Metal1)
+VDD header with ``Current (mA)``                ``unparsed header``
+one VDD segment moved to (300.0, 300.1) um      ``1 not found in the layout``
+technology LEF without its current limits       ``no DCCURRENTDENSITY``
+no sign-off folder for the top                  ``no file .../layout/final.odb``
+=============================================== ================================================================
+
+The currents multiplied by 10 passed at 98.9%.
+
+Sign-off's ``ir`` check stops on the routed top's netlist (``Cannot add cell
+`\core_clk_balance_10' because a signal with the same name was already
+created``), so the top has no current files of its own. On the scratch copy
+with the 37 instances renamed (``signoff run`` of a copy of the top's
+configuration, ``--only ir``) the first run of the check found 17,414 VDD and
+18,412 VSS segments in no shape: the grid model puts nodes across the metal
+of the wide via arrays between the core ring and the rails, where no wire of
+that layer lies. The script now adds each via array's metal to the net's
+shapes. It then passed, and the channel's figures did not change:
+
+::
+
+    VDD: 257239 segments, 0 over their limit, 0 not found in the layout
+      Metal1         0.4027 mA/um      limit 1   40.27%  at (382.16, 1274.49)
+      TopMetal1       2.782 mA/um      limit 15   18.55%  at (289.00, 1309.00)
+    VSS: 254207 segments, 0 over their limit, 0 not found in the layout
+      TopMetal1        5.59 mA/um      limit 15   37.27%  at (309.00, 2257.00)
+    EM PASS: worst 40.3% of the limit (VDD Metal1), VDD VSS
+
+``IOVDD`` and ``IOVSS`` feed no logic cell, and sign-off writes no current
+file for them.
