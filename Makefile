@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 -include flow/raindrop.mk
 include flow/checks.mk
+include flow/finish.mk
 
 .PHONY: test ci bench mutants xprop early floorplan-check place signoff-check
 

@@ -102,6 +102,160 @@ position, pad instance and signal or supply, following the order given in
 the section Pad ring of :doc:`specification`. The list is built for the
 frozen chip and again for the ECO, and both must be identical.
 
+Hand-off
+--------
+
+``make handoff-channel`` and ``make handoff-raindrop`` (``make handoff``
+for both) gather the views of each level into ``build/handoff/channel/``
+and ``build/handoff/raindrop/``. Each view is written from the final
+database of its level or copied from the stage that made it.
+
+============ ============================================ ============================================
+view         ``channel``                                  ``raindrop``
+============ ============================================ ============================================
+layout       ``channel.gds``, with fill                   ``raindrop.gds``, with seal ring and fill
+abstract     ``channel.lef``                              ``raindrop.lef``
+timing       ``channel_slow.lib``, ``channel_typ.lib``,   ``raindrop_slow.lib``, ``raindrop_typ.lib``,
+             ``channel_fast.lib``                         ``raindrop_fast.lib``
+netlist      ``channel.v``, ``channel_pg.v``              ``raindrop.v``, ``raindrop_pg.v``
+parasitics   ``channel_slow.spef``, ``channel_typ.spef``, ``raindrop_slow.spef``, ``raindrop_typ.spef``,
+             ``channel_fast.spef``                        ``raindrop_fast.spef``
+constraints  ``channel_func.sdc``, ``channel_shift.sdc``  ``raindrop_func.sdc``, ``raindrop_shift.sdc``
+bonding      none                                         ``bonding.csv``
+============ ============================================ ============================================
+
+The corners ``slow``, ``typ`` and ``fast`` are those of the section Views
+and corners above.
+
+Layout
+    The routed database is streamed with the PDK's cell layouts, and the
+    chip's stream takes in the filled channel layout as the channel's cell.
+    Fill is then added to each level and the seal ring to the chip, as
+    described below.
+
+Abstract
+    ``write_abstract_lef`` writes the outline, the pins and every occupied
+    layer as an obstruction. The channel's abstract is the one the top was
+    built with.
+
+Timing
+    The channel's views are the ones the top was built with. The chip's
+    views are written by ``write_timing_model`` in one session for each
+    corner, from the routed chip with that corner's parasitics and the
+    functional constraints, and with ideal drive on every input, because
+    the model would otherwise count the board drivers of the constraints
+    into every arc.
+
+Netlist
+    ``write_verilog`` from the final database. The ``_pg`` netlists carry
+    the supply connections. The chip's netlist refers to ``channel`` as a
+    cell.
+
+Parasitics
+    Each corner's file is the one extracted by the level's last sign-off
+    run, in ``build/signoff/<level>/parasitics/`` or the folder that
+    ``CHANNEL_SIGNOFF_DIR`` or ``RAINDROP_SIGNOFF_DIR`` names, so that the
+    hand-off holds the parasitics that were signed off. The flow's
+    extraction rules hold one process model only, and sign-off takes
+    maximum RC at the slow corner and minimum RC at the fast from its
+    capacitance times 1.12 and 0.88. make stops when that file is missing
+    or older than the layout.
+
+Constraints
+    Each mode's constraints are read on the final database at the slow
+    corner with the clock tree built and written again by ``write_sdc``.
+    Every port budget then names the register clock pin that the budget
+    script chose as its reference, and the file needs no script of the
+    project to be read. The reasons for the exceptions stay in the sources
+    under ``constraints/``.
+
+Bonding list
+    A copy of the list made by ``make bonding``.
+
+The chip's views are built from ``build/raindrop/final.odb`` and
+``final.def``. The abstract, netlists and constraints need only the
+database, and the layout needs the channel's filled layout as well.
+
+Seal ring and fill
+~~~~~~~~~~~~~~~~~~
+
+The seal ring is made by the PDK's KLayout seal ring generator, with its
+EdgeSeal boundary sized to the die outline of the routed database. The
+generator's width runs along y and its height along x, so it is given the
+die's height as its width and the die's width as its height. It places the ring
+as a cell of its own with two text labels. The fill step flattens the ring
+into the chip's top cell without the labels and stops unless the ring's
+boundary is exactly the die outline. The ring metal lies 32.2 to 36.4 um
+from the die edge, inside the 70 um between the die edge and the bond
+pads.
+
+Sign-off reads each level's own layout, the channel's at its own sign-off
+and again as the channel's cell in the chip, and accepts fill only in the
+top cell of a design and no device layer over a cell. The channel is
+therefore filled inside its own outline, in its top cell, on every layer
+but TopMetal2, which the chip's straps cross. The chip is filled inside the
+seal ring and outside every channel. The fill is the project's own script,
+because the PDK's filler flattens every front-end shape of the chip and
+places Activ over cells.
+
+Fill shapes use datatype 22 of each layer. On each layer, square tiles are
+first laid on a grid from the die's lower left corner, where they keep the
+space below to every keep-out and 5 um to the seal ring (Seal.b asks
+4.9 um). On Metal1 to Metal5, strips 1 um wide along the routing direction
+then fill the gaps left between wires, with a grid of their own in each
+gap. Two strips of neighbouring gaps that come closer than the fill space
+are both dropped. Metal2, whose pin access and routing leave the least
+room, takes the shortest strips at the smallest spaces of the rules.
+
+============ ============= ========= ============== ========== ============ ============
+layer        tile (um)     pitch     space to       gap strip  strip space  strip space
+                           (um)      keep-out (um)  (um)       to drawn     to fill (um)
+                                                               metal (um)
+============ ============= ========= ============== ========== ============ ============
+Activ        4.6 x 4.6     5.8       1.1            none
+GatPoly      4.98 x 4.98   5.8       1.1            none
+Metal1       4.0 x 4.0     5.0       1.0            1 x 4      0.5          0.6
+Metal2       4.0 x 4.0     5.0       1.0            1 x 2      0.42         0.42
+Metal3 to    4.0 x 4.0     5.0       1.0            1 x 4      0.5          0.6
+Metal5
+TopMetal1,   6.5 x 6.5     10.0      3.0            none
+TopMetal2
+============ ============= ========= ============== ========== ============ ============
+
+GatPoly tiles lie on the Activ grid and overlap each Activ tile by 0.19 um
+on every side (GFil.j asks 0.18 um). For Activ and GatPoly, the keep-out is
+the outline of every placed cell (standard cells with the filler cells,
+SRAMs, channels, pads, I/O fillers, bond pads and via cells) and the
+front-end layers drawn in the top cell, grown by 1.1 um, the largest of
+AFil.c, AFil.d, AFil.e and GFil.d to GFil.f. For a metal, the keep-out is
+the layer's shapes in standard cells, vias and the routing, the whole
+outline of each macro that holds the layer (any cell taller than 10 um),
+and the no-fill marks.
+
+The fill is not in the databases, so neither the extracted parasitics nor
+the sign-off timing include it. The coupling that this leaves out is
+largest on Metal2, where strips come within 0.42 um of signal wires.
+
+The density rules of the PDK are judged on the chip. The channel alone
+misses the chip-wide minimum of 35% on Metal2 to Metal4, and has no
+TopMetal2 of its own. Its figures from the PDK's density deck on the
+filled layout of the routed channel of commit bd1c4c6, from the run record
+Fill density of the routed channel and chip:
+
+========== ======== ==============
+layer      density  chip minimum
+========== ======== ==============
+Activ      35.9%    35%
+GatPoly    21.0%    15%
+Metal1     36.6%    35%
+Metal2     25.7%    35%
+Metal3     25.0%    35%
+Metal4     31.4%    35%
+Metal5     45.6%    35%
+TopMetal1  31.8%    25%
+TopMetal2  0%       25%
+========== ======== ==============
+
 Host software
 -------------
 

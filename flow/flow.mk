@@ -134,7 +134,7 @@ $(CHANNEL_DIR)/final.odb: $(CHANNEL_DIR)/final.stamp
 	$(call run_openroad,flow/scripts/channel_report.tcl,$(CHANNEL_DIR)/report.log)
 	@grep -E "^(worst slack|tns)" $(CHANNEL_DIR)/report.log
 
-$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/scripts/stream_gds.py
+$(CHANNEL_DIR)/route.gds: $(CHANNEL_DIR)/final.odb flow/scripts/stream_gds.py
 	@echo "gds stream of channel"
 	@$(call stream,channel,$(CHANNEL_DIR)/final.def,$@,,) > $(CHANNEL_DIR)/stream.log 2>&1 || (tail -n 20 $(CHANNEL_DIR)/stream.log; exit 1)
 

@@ -32,3 +32,4 @@ Records:
 * :doc:`placement-timing`: the placed paths that led to RTL changes (runs 1, 2 and 4).
 * :doc:`channel-routing`: the channel's clock tree, routing and first sign-off runs (runs 9 to 11).
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
+* :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.

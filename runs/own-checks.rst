@@ -423,3 +423,34 @@ shapes. It then passed, and the channel's figures did not change:
 
 ``IOVDD`` and ``IOVSS`` feed no logic cell, and sign-off writes no current
 file for them.
+
+Seal ring and fill
+------------------
+
+``flow/scripts/fill.py`` stops before it writes a layout when the die
+outline is missing, when a layer already holds fill, when a layer has no
+pattern, when no fill of a layer could be placed, and, for the chip, unless
+the top cell holds exactly one seal ring whose boundary is the die outline.
+It failed on these inputs, each from the routed channel of commit bd1c4c6:
+
+::
+
+    ERROR: build/channel/route.gds has 0 seal rings in its top cell, expected 1
+    ERROR: build/channel/final.gds already holds fill on Metal2
+    ERROR: no fill pattern for Metal6
+    ERROR: seal ring boundary (0,0;635040,590400) differs from the die (0,0;590400,635040) or the layout's extent (0,0;635040,635040)
+
+The last input is the channel, whose die is not square, with a seal ring
+from the PDK's generator given the die's width as its width. With the width
+and height passed crosswise, as ``flow/scripts/sealring.tcl`` passes them,
+the same layout was filled. ``sealring.tcl`` stopped on a missing streamed
+layout (``Unable to open file``, exit status 1) and wrote no sealed layout.
+
+The hand-off parasitics rule stopped when the sign-off parasitics were
+missing and, after ``build/channel/final.gds`` was touched, when they were
+older than the layout:
+
+::
+
+    build/signoff/channel/parasitics/slow_1p08V_125C.spef is missing: the hand-off parasitics come from a sign-off run of the level
+    build/signoff/channel-timing/parasitics/slow_1p08V_125C.spef is older than build/channel/final.gds: run signoff on channel again
