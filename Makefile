@@ -6,7 +6,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/finish.mk
 
-.PHONY: test ci bench mutants xprop early floorplan-check place signoff-check
+.PHONY: test ci bench mutants xprop early floorplan-check place signoff-check signoff
 
 # continuous integration
 test:
@@ -32,3 +32,16 @@ floorplan-check: place-channel place-raindrop
 		openroad -no_init -exit -threads 4 flow/checks/floorplan_targets.tcl
 
 place: place-channel place-raindrop
+
+# every level from a clean checkout to gds, its sign-off run, the project's own checks and
+# the hand-off views. the channel is signed off first, since the top's levels check reads its
+# run. a failing run does not stop the hand-off of the best database, but fails the target
+signoff:
+	$(MAKE) final-channel fill-channel views-channel image-channel
+	@status=0; \
+	$(SIGNOFF) run signoff/channel.toml -j 8 --record --out build/signoff/channel || status=1; \
+	$(MAKE) final-raindrop fill-raindrop image-raindrop || exit 1; \
+	$(SIGNOFF) run signoff/raindrop.toml -j 8 --record --out build/signoff/raindrop || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

@@ -25,6 +25,13 @@ create_generated_clock -name strobe_clk -source [get_ports smp_clk] -divide_by 1
 set_clock_uncertainty -setup 0.4 [get_clocks strobe_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks strobe_clk]
 
+# clock trees
+# the flow reads these constraints again once the trees are built, and the clocks then
+# take their arrival from the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # mode
 # scan_en stays low in functional use
 set_case_analysis 0 [get_ports scan_en]
@@ -52,10 +59,18 @@ set_output_delay -clock strobe_clk -min 0.0 [get_ports strobe]
 set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
-# scan inputs
+# scan chains
 # scan_in carries no data in functional use; the tester drives it from the core clock
 set_input_delay -clock core_clk -max 20.0 [get_ports scan_in*]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_in*]
+# scan_in reaches only scan data pins (SCD), which no flip-flop reads while scan_en is held
+# low (next state = SCE ? SCD : D). Its paths, one of them into the sample domain, are bound
+# to the tester's 20 ns and one core_clk period instead of a single period; hold stays
+set_max_delay 27.142 -ignore_clock_latency -from [get_ports scan_in*]
+# scan_out repeats the last flip-flop of each chain through a 4 mA pad into 10 pF, which
+# takes longer than a core_clk period; bound it like irq and leave hold unchecked
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 set_output_delay -clock spi_sck -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

@@ -19,6 +19,13 @@ create_generated_clock -name strobe_clk -source [get_ports smp_clk] -divide_by 1
 set_clock_uncertainty -setup 1.0 [get_clocks {core_clk smp_clk spi_sck strobe_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk smp_clk spi_sck strobe_clk}]
 
+# clock trees
+# the flow reads these constraints again once the trees are built, and the clocks then
+# take their arrival from the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # mode
 # scan_en stays high while the chains shift
 set_case_analysis 1 [get_ports scan_en]

@@ -1,5 +1,7 @@
 include = "signoff/raindrop.limits.toml"
 design = "design.json"
+# the chip's decks and extraction take several times as long as a block's
+patience = 4
 
 [files]
 synth = "build/raindrop/synth.v"
@@ -95,7 +97,17 @@ output_ns = [0.0, 6.4]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout flow; scan_en is low in functional use"
+reason = "the four scan chains are stitched after global placement from the scan_in pads through the top's scan flip-flops and the channels' own chains to the scan_out pads, which the RTL ties low, with two lockup latches; scan_en is low in functional use"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the launching clock is low, where a chain passes from one clock domain to the next"
+
+[[allow]]
+what = "latch"
+names = ["u_core.u_reset_ctrl.u_test_mode_latch.u_cell"]
+reason = "the test mode latch, open while rst_n is low, holds scan_en from the end of reset"
 
 # asynchronous inputs
 [[crossing]]

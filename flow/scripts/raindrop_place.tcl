@@ -8,6 +8,9 @@ set_routing_layers -signal Metal2-Metal5
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60
 
+# scan chains
+source [file dirname [info script]]/raindrop_scan.tcl
+
 # tie cells
 # synthesis leaves one tie cell for each constant, whose net would span the chip;
 # each load gets its own beside it

@@ -1,0 +1,147 @@
+source [file dirname [info script]]/raindrop_corners.tcl
+read_db build/raindrop/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/raindrop_func.sdc
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# diodes at the channels
+# the channel's abstract carries no antenna data, so the router cannot see the gates
+# behind its inputs; a diode beside each channel input and beside each gate that a
+# channel output drives keeps every such net protected whatever its length
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {block master net x y} {
+    global diodes
+    set diode [odb::dbInst_create $block $master channel_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "channel"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set direction [[$iterm getMTerm] getIoType]
+        if {$direction eq "INPUT"} {
+            set box [$iterm getBBox]
+            add_diode $block $diode_master $net [$box xMin] [$box yMin]
+        } elseif {$direction eq "OUTPUT"} {
+            foreach sink [$net getITerms] {
+                set sink_inst [$sink getInst]
+                if {![$sink isInputSignal] || [[$sink_inst getMaster] isBlock]} continue
+                lassign [$sink_inst getLocation] x y
+                add_diode $block $diode_master $net $x $y
+            }
+        }
+    }
+}
+puts "channel diodes $diodes"
+global_connect
+detailed_placement -max_displacement {600 300}
+
+# channel edges
+# the channel's abstract leaves a strip of a few microns free along its outer edges, which the
+# router took as a bypass round the spine, through the power channels and back; obstructions
+# close each outline up to a band along its port edge, so that only the north pads' nets pass
+# between channels
+set routing_layers {Metal2 Metal3 Metal4 Metal5}
+set port_band [expr {round(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "channel"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set bottom [expr {[$box yMin] + $port_band}]
+        set top [$box yMax]
+    } else {
+        set bottom [$box yMin]
+        set top [expr {[$box yMax] - $port_band}]
+    }
+    foreach layer $routing_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+    }
+}
+
+# global route
+# the offset srams leave the wires between the bands few ways round them, and with the
+# channel's margins (0.65 and 0.5 on Metal2 and Metal3) or with 0.3 the read-return nets took
+# detours of millimetres over the pad ring; the top's logic is sparse enough for small margins
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+global_route -congestion_report_file build/raindrop/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair with routed wires
+# the north pads' nets pass between channels where rows are cut and no repeater can stand,
+# so long wires are left to the slew and capacitance repair at their drivers
+hold_strobe_data 1
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 3000
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+
+# rebuffer chains
+# setup repair strung forty single buffers in series on a dot-product sum and then missed
+# that path by 1.2 ns; chains of them are taken out and the path repaired by sizing
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input_driver [[$inst findITerm A] getNet]
+    set previous [$input_driver getFirstOutput]
+    set next_loads [[[$inst findITerm X] getNet] getITerms]
+    set linked 0
+    if {$previous ne "NULL" && [string match rebuffer* [[$previous getInst] getName]]} {
+        set linked 1
+    }
+    foreach iterm $next_loads {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+            set linked 1
+        }
+    }
+    if {$linked} {
+        lappend chained [$inst getName]
+    }
+}
+puts "rebuffer chains: [llength $chained] buffers removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}[get_cells $chained]
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 3000
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering
+}
+repair_timing -hold -hold_margin 0.08
+hold_strobe_data 0
+# a repeater on a wire between channels stands where no row is, and takes the nearest site
+global_route -start_incremental
+detailed_placement -max_displacement {2000 1000}
+global_route -end_incremental -congestion_report_file build/raindrop/5_congestion_repair.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+write_db build/raindrop/5_global_route.odb
+
+estimate_parasitics -global_routing
+set report_file build/raindrop/5_global_route_timing.rpt
+sta::redirect_file_begin $report_file
+report_design_area
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

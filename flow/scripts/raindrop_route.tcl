@@ -1,0 +1,17 @@
+source [file dirname [info script]]/raindrop_corners.tcl
+read_db build/raindrop/5_global_route.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# filler
+# placed before detailed routing so that the router sees the final rows; no decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route \
+    -output_drc build/raindrop/6_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+check_antennas -report_file build/raindrop/6_antenna.rpt
+write_db build/raindrop/6_route.odb
