@@ -23,6 +23,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 10  bd1c4c6+ channel    routed (flow only)  -0.065   -0.065    +0.073    0        0     flow's final report
 11  3b9d4ac  channel    sign-off, routed    +0.445   0.000     +0.070    0        0     213,850 (cells)
 12  62f523e  channel    sign-off OPEN       +0.445   0.000     +0.070    0        0     same layout; bench, gate-level, mutants pass
+13  5ec0204* raindrop   sign-off FAIL       -1.137   -1.414    -1.973    0        0     535,200 top cells; no fill, no seal ring
+14  5ec0204  channel    sign-off OPEN       +0.445   0.000     +0.070    0        0     run 12 with fill in the channel's GDS
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -31,5 +33,7 @@ Records:
 * :doc:`floorplan-derivation`: outlines of both levels (runs 3 to 7).
 * :doc:`placement-timing`: the placed paths that led to RTL changes (runs 1, 2 and 4).
 * :doc:`channel-routing`: the channel's clock tree, routing and first sign-off runs (runs 9 to 11).
+* :doc:`raindrop-first-pass`: the top's scan, clock trees, routing and first full sign-off (run 13;
+  ``*`` marks scripts that differ from the commit, as the record says).
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
 * :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.

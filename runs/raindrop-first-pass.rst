@@ -1,0 +1,88 @@
+Top level: first full pass
+==========================
+
+Run 13 took the top from placement through scan, clock trees, global and
+detailed routing, the ECO stage and the final database, with the channel of
+run 11 as its hardened block (views copied from that build), and then ran
+``signoff run signoff/raindrop.toml`` in full once. Its GDS had neither seal
+ring nor fill. All flow steps used 4 threads.
+
+The scripts of run 13 are those of commit 5ec0204 with two differences: the
+clock tree scripts still gave some buffers' output nets their instance's name,
+and the ECO stage read one nominal SPEF for both corners. The name clash lost
+the parasitics of those clock nets when the ECO read its SPEF, so the ECO saw
+a wrong picture and changed no cell. Both are mended in the committed
+scripts, which have not yet been run through detailed routing, so ``make``
+does not rebuild run 13 exactly.
+
+Flow figures
+------------
+
+===================================== =================== ========= ======================= ==========
+stage                                 setup WNS (ns)      TNS (ns)  hold (ns)               overflow
+===================================== =================== ========= ======================= ==========
+placement, ideal clocks               +0.02               0         -0.45                   --
+clock trees, strobe balanced          +0.034              0         +0.105 slow, +0.078 fast --
+global route, channel's adjustments   -4.16               --        --                      0, then DPL-0036
+global route, kept settings           -0.779 after repair -6.35     --                      0
+detailed route (74 minutes)           --                  --        --                      0 markers
+ECO (SPEF without the clock nets)     -0.859              --        -3.464 (two corners)    0 changes
+===================================== =================== ========= ======================= ==========
+
+With the channel's layer adjustments the read-return nets were routed round
+the channels through the strips at their edges and over the pad ring, and
+the wire buffers that repair put there lay outside any row, which stopped
+legalization. Obstructions over each channel except a 2 um band at its port
+edge, adjustments of 0.15, 0.15, 0.05 and 0.05 on Metal2 to Metal5 and a
+maximum wire length of 3,000 um removed the detours. Setup repair had strung
+40 single buffers on a dot-product path; 85 such buffers were removed and the
+paths repaired by sizing.
+
+The four scan chains hold 3,654, 3,654, 3,654 and 3,655 flip-flops with two
+lockup latches. smp_clk insertion at the final stage is 1.108 to 1.225 ns at
+the slow corner and 0.472 to 0.522 ns at the fast corner.
+
+Sign-off
+--------
+
+::
+
+    PASS  lock, design, size, antenna, placement, parasitics, corners, grid,
+          constrained, sdc, exceptions, power, macros, bench, ir, coverage
+    FAIL  structure    fail latch: 1 latches not listed under [[allow]] what = "latch": u_core.u_reset_ctrl.u_test_mode_latch.u_cell
+    FAIL  equiv        fail macros: 6 of 1126 macro inputs differ from the synthesised netlist: u_core.u_chan[5].u_channel/scan_in, ...
+    FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_core.dmp_rdata[5]$_DFF_PN0_/Q 323.3 fF (at most 300)
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -1.1365 ns, u_core.u_host_if.register[1]$_DFF_PN0_/Q to
+                       u_core.u_host_if.answer_data[4]$_DFF_PN0_/D; 10 of 9115 endpoints miss
+                       fail output_hold/func/fast_1p32V_m40C: -0.076297 ns, strobe_core$_DFF_PN0_/Q to strobe
+                       fail hold/shift/slow_1p08V_125C: -1.9727 ns, u_core.u_host_if.frame_wdata[17]$_DFFE_PN0P_/Q to
+                       u_core.u_host_if.request_wdata[17]$_DFF_PN0_/D; 115 of 9100 endpoints miss
+    FAIL  crossings    13 of 17 items passed
+    FAIL  routing      fail top_layer: 28 nets above Metal5: core_clk on TopMetal2 at 105.000 1486.000 um, ...
+    FAIL  clocks       fail slew/func/typ_1p20V_25C: 311.37 ps (at most 150), u_core.u_reset_ctrl.u_test_mode_latch.u_cell/GATE_N
+    FAIL  drc          3 of 15 items passed: global density of Activ, GatPoly and Metal1 to Metal3,
+                       M2Fil.h in 36 windows (no fill in this GDS), and 1,536 metal1_pin_Offgrid
+    ERROR lvs          error inside/channel: nothing shows that this macro is clean
+
+The run's remaining checks (mutants, gate-level, rtl, levels) are given in
+``signoff/pending`` as they ended.
+
+Misses by class
+---------------
+
+============================= ============================================================ ==================================
+class                         miss                                                         next step
+============================= ============================================================ ==================================
+setup, functional             -1.14 ns on 10 host read-mux endpoints (answer_data,         ECO with the clock nets' parasitics
+                              cfg_return), long nets through a 4-input gate                 and the capacitance repair
+hold, strobe output           -0.076 ns at the fast corner                                 strobe balance margin of 0.6 ns
+hold, shift mode              -1.97 ns on 115 endpoints, spi_sck to core_clk data paths    shift-mode constraints or repair
+                              and sample port inputs timed as one clock in shift mode
+capacitance                   5 pins, worst 323 fF against 300                              repair on routed nets
+clock slew                    test-mode latch's gate at 311 ps                             buffer on that net
+crossings                     names of two entries, one unlisted crossing, frame_addr's     configuration
+                              scheme
+routing layers                28 pad nets on TopMetal2 between bond pads and pad cells      pad connection on Metal5 or below
+density                       no fill or seal ring in this GDS                              the filled chip GDS
+lvs                           the channel's own run was not yet under build/signoff         channel run beside the top
+============================= ============================================================ ==================================

@@ -10,10 +10,11 @@ results over SPI. The core runs at 140 MHz; the chip has six hardened copies of
 the `channel` partition, eight SRAMs (a 256x16 code memory in each channel
 and two 64x64 engine memories) and a 56-pad ring.
 
-![placed chip](runs/raindrop_placed.png)
+![routed chip](runs/raindrop_routed.png)
 
-The picture is the placed top level (six channels as hardened blocks, the two
-engine SRAMs in the spine, pad ring), from `make place-raindrop image-raindrop`.
+The picture is the routed top level of run 13 (six channels as hardened
+blocks, the two engine SRAMs in the spine, pad ring), from `make
+image-raindrop`, reduced in size.
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst`
 (the plan, floorplan and clocking), `doc/interface.rst` (ports, registers and
@@ -22,23 +23,35 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off**. The `channel` partition is routed to GDS,
-and `signoff run signoff/channel.toml` gives SIGNOFF OPEN with 27 checks
-passed and only its size open (run 12, commit 62f523e). The top level is being taken through its clock trees and
-routing; its full sign-off run is not done yet.
+The design is **not signed off**. Both levels have been routed to GDS and run
+through `signoff run` in full.
+
+* `channel`: SIGNOFF OPEN, 27 checks passed and only its size open (run 14,
+  commit 5ec0204, filled GDS).
+* `raindrop`: SIGNOFF FAIL in its first full run (run 13), whose scripts
+  differ in two fixes from commit 5ec0204 and whose GDS had no seal ring or
+  fill. The misses are listed by class in `runs/raindrop-first-pass.rst` and
+  with their figures in `signoff/pending`. The committed top flow has not yet
+  been run through detailed routing.
 
 | item | state | where |
 |---|---|---|
 | specification, interface, arithmetic, review table | written | `doc/` |
-| RTL of every unit at full size, `NUM_CHANNELS` = 6 | written | `rtl/` |
-| reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build (`rtl_simulation_s`), within the 40 s budget | `tb/` |
-| gate-level runs from random starts | channel: 24 of 24 pass on its synthesized and final netlists (run 12) | top not run yet |
-| mutants | top: 29 of 30 caught (needs 26), 19 of 20 in control logic | `make mutants` |
-| coverage | lines 99.7%, branches 99.2% at the top; lines 100%, branches 99.5% in the channel | `make mutants` |
-| channel: tree, routing, ECO, GDS, views | done; sign-off setup +0.445 ns, hold +0.070 ns, DRC, LVS and antenna clean | run 11, `runs/channel-routing.rst` |
+| RTL of every unit at full size, `NUM_CHANNELS` = 6 | frozen at 9643c5a | `rtl/` |
+| reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build, within the 40 s budget | `tb/` |
+| gate-level runs from random starts | channel: 24 of 24 (run 14); top: 20 of 24 in run 13, whose bench predates the FIFO tests' fix | top open |
+| mutants | 29 of 30 caught (needs 26), 19 of 20 in control logic | `make mutants` |
+| coverage | lines 99.7%, branches 99.2% at the top; 100% and 99.5% in the channel | CI |
+| channel: tree, routing, ECO, fill, GDS, views | done; setup +0.445 ns, hold +0.070 ns, DRC, LVS, antenna, IR clean | runs 11 to 14 |
 | channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
-| top: scan, trees, routing, GDS | in progress | open |
-| scan shift simulation, flat timing, smp_clk tree check, utilization, EM check | being written | open, `signoff/pending` |
+| top: scan, trees, routing, ECO, GDS | routed, 0 DRC markers in the router; setup -1.137 ns, hold -1.973 ns (shift mode) | run 13, open |
+| top: seal ring and fill | built on run 13's database (`make fill-raindrop`) | `runs/fill.rst` |
+| scan shift simulation | passes: channel 1,737 flops; top 4 chains of 3,654 to 3,655 | `make scan-shift` |
+| flat timing | fails on run 13: setup -1.137 ns, hold -0.076 ns (func), -1.973 ns (shift) | open, `signoff/pending` |
+| smp_clk insertion and skew | passes at every corner | `make smp-clock` |
+| starting utilization | passes, 51.95% | `make utilization` |
+| DC electromigration | passes: channel 11.6%, top 24.1% of the limit | `make electromigration` |
+| hand-off views | `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, bonding list) | `doc/integration.rst` |
 
 ## RTL freeze
 
@@ -50,23 +63,23 @@ specification.
 
 ## Targets and measured results
 
-Channel figures are sign-off's from run 12 (commit 62f523e, `runs/index.rst`).
-Top figures are from placement runs 6 to 8 (ideal clocks, placement
-parasitics), so they are not sign-off figures.
+Channel figures are sign-off's from run 14, top figures sign-off's or the own
+checks' from run 13 (`runs/index.rst`). All are at the specification's
+uncertainties with 5% derates and extracted parasitics.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | channel: setup +0.445 ns at the slow corner, extracted, 5% derates; top: placed WNS +0.50 ns | channel met; top open |
-| hold, slow and fast corners | no violation | channel: +0.070 ns (fast corner); top: not measured with a tree | channel met; top open |
+| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top -1.137 ns on 10 host read-mux endpoints (slow corner) | channel met; top open |
+| hold, slow and fast corners | no violation | channel +0.070 ns; top: strobe output -0.076 ns (fast), shift mode -1.973 ns (slow) | channel met; top open |
 | sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | bench passes |
 | FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
 | tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
-| smp_clk insertion and skew | 3.5 ns, 0.5 ns | not measured (no top tree yet) | open |
-| starting utilization | 52%, square core | 52.0%, core 1,866.24 x 1,867.32 um, from the frozen netlists | floorplan |
-| die | core-limited with seal ring | 2,578 um square; the pad ring alone needs 1,760 um | floorplan |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | checked |
-| static IR drop | 3% (1% channel, 2% top) | channel: passes sign-off's ir check (run 11); top not measured | channel met |
-| power | none set | channel 11.29 mW in the workload (run 12) | -- |
+| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.078 to 1.217 ns, skew 0.138 ns (slow); 0.457 to 0.525 ns, 0.068 ns (fast) | met |
+| starting utilization | 52%, square core | 51.95%, core 1,866.24 x 1,867.32 um, from the frozen netlists | met |
+| die | core-limited with seal ring and fill | 2,578 um square; the pad ring alone needs 1,760 um | built; chip DRC open |
+| signal layers | Metal1 to Metal5 | channel Metal2 to Metal5; top: 28 pad nets on TopMetal2 | top open |
+| static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
+| DC electromigration | technology limits | 11.6% (channel), 24.1% (top) of the limit | met |
 | cells | about 31,000 | 22,008 top + 6 x 10,144 channel (first synthesis) | see `runs/sizing.rst` |
 
 ## Use
@@ -75,6 +88,11 @@ parasitics), so they are not sign-off figures.
     make bench         # signoff run --only lock,design,bench on the top
     make place         # synthesis, floorplan, power grid and placement of both levels
     make bonding       # bonding list of the 56 pads, build/raindrop/bonding.csv
+    make final-channel fill-channel views-channel   # routed, filled channel and its views
+    make final-raindrop fill-raindrop               # routed top, seal ring and fill
+    make own-checks    # scan shift, flat timing, smp_clk tree, utilization, current density
+    make handoff       # hand-off views of both levels in build/handoff/
+    make signoff       # every level to GDS, sign-off runs, own checks and hand-off (hours)
 
 `build/` holds every generated file and is not committed. Each flow stage is
 redone when the content of its inputs changes (content hashes, not dates).
