@@ -10,12 +10,12 @@ and the author of the host software need beyond :doc:`specification` and
 Channel placement
 -----------------
 
-The four channels above the spine are placed R0 with their ports on the
-south edge, and the four below it MX with their ports on the north edge.
+The three channels above the spine are placed R0 with their ports on the
+south edge, and the three below it MX with their ports on the north edge.
 Only these two orientations are used, so the code SRAM always lies on the
 outer edge of the core and every port faces an interface band. The channel
-outline (about 355 x 565 um until the first synthesis), its pin positions
-and its pin layers are taken from its LEF. Neighbouring channels are 20 um
+outline (590.40 x 635.04 um), its pin positions and its pin layers are taken
+from its LEF. Neighbouring channels are 20 um
 apart, and that gap carries power only.
 
 Every channel port is registered within about 30 um of its pin, and the
