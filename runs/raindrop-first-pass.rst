@@ -64,8 +64,23 @@ Sign-off
                        M2Fil.h in 36 windows (no fill in this GDS), and 1,536 metal1_pin_Offgrid
     ERROR lvs          error inside/channel: nothing shows that this macro is clean
 
-The run's remaining checks (mutants, gate-level, rtl, levels) are given in
-``signoff/pending`` as they ended.
+The rest of the run:
+
+::
+
+    FAIL  gatesim      20 of 24 items passed: fifo_overflow and fifo_underflow from random starts
+    FAIL  rtl          4 of 6 items passed: 2 of 4226 registers' next states differ from the RTL
+    OPEN  mutants      23 of 30 caught (needs 26)
+    FAIL  levels       fail channel: no run of its own has judged this GDS
+    ERROR record       runs/signoff.csv has no row for raindrop
+    SIGNOFF FAIL raindrop (not signed off): 17 passed
+    figures: synth_cells=25784 cell_area_um2=5.3511e+05 wire_length_um=2.4026e+06 power_mw=49.33
+             setup_slack_ns=-1.1365 hold_slack_ns=-1.9727 timed_endpoints=23572
+
+Run 13's checkout held the bench of commit bd1c4c6. The gate-level FIFO
+failures and the mutant score are that bench's: the bench of commit 5cfd07a
+passes the FIFO tests from random starts on the RTL and catches 29 of 30
+mutants, and it has not been run against the top's netlists.
 
 Misses by class
 ---------------
