@@ -101,3 +101,30 @@ routing layers                28 pad nets on TopMetal2 between bond pads and pad
 density                       no fill or seal ring in this GDS                              the filled chip GDS
 lvs                           the channel's own run was not yet under build/signoff         channel run beside the top
 ============================= ============================================================ ==================================
+
+Run 15: sealed and filled chip
+------------------------------
+
+Run 13's final database was streamed with the filled channel, given the kit's
+seal ring and filled inside it (``make fill-raindrop``), and the GDS was run
+through ``signoff run signoff/raindrop.toml --only drc,lvs`` with the
+channel's run 14 beside it:
+
+::
+
+    PASS  lvs          23 of 23 items passed, 580 s
+            note: black boxes, not checked inside: channel (passed in .../signoff/channel/report.json)
+
+::
+
+    FAIL  drc          3 of 5 items passed, 1745 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+            800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1600.00) in raindrop
+            fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: ... [%]: 25.00' at (800.00, 800.00) in raindrop
+            note: black boxes, not checked inside: channel (passed in .../signoff/channel/report.json)
+
+Fill cleared the global density rules and 35 of the 36 Metal2 windows of run
+13, and the off-grid Metal1 pin markers, which lay inside a channel, are now
+judged by the channel's own run. Two 800 um windows stay under 25% on Metal2
+and Metal3; both overlap channels, whose own fill stops short of that
+coverage on those layers.

@@ -45,7 +45,7 @@ through `signoff run` in full.
 | channel: tree, routing, ECO, fill, GDS, views | done; setup +0.445 ns, hold +0.070 ns, DRC, LVS, antenna, IR clean | runs 11 to 14 |
 | channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
 | top: scan, trees, routing, ECO, GDS | routed, 0 DRC markers in the router; setup -1.137 ns, hold -1.973 ns (shift mode) | run 13, open |
-| top: seal ring and fill | built on run 13's database (`make fill-raindrop`) | `runs/fill.rst` |
+| top: seal ring and fill | built on run 13's database; LVS passes, DRC leaves M2Fil.h and M3Fil.h in one window each (run 15) | `runs/raindrop-first-pass.rst` |
 | scan shift simulation | passes: channel 1,737 flops; top 4 chains of 3,654 to 3,655 | `make scan-shift` |
 | flat timing | fails on run 13: setup -1.137 ns, hold -0.076 ns (func), -1.973 ns (shift) | open, `signoff/pending` |
 | smp_clk insertion and skew | passes at every corner | `make smp-clock` |
@@ -76,7 +76,7 @@ uncertainties with 5% derates and extracted parasitics.
 | tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
 | smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.078 to 1.217 ns, skew 0.138 ns (slow); 0.457 to 0.525 ns, 0.068 ns (fast) | met |
 | starting utilization | 52%, square core | 51.95%, core 1,866.24 x 1,867.32 um, from the frozen netlists | met |
-| die | core-limited with seal ring and fill | 2,578 um square; the pad ring alone needs 1,760 um | built; chip DRC open |
+| die | core-limited with seal ring and fill | 2,578 um square; the pad ring alone needs 1,760 um | built; 2 density windows open (run 15) |
 | signal layers | Metal1 to Metal5 | channel Metal2 to Metal5; top: 28 pad nets on TopMetal2 | top open |
 | static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
 | DC electromigration | technology limits | 11.6% (channel), 24.1% (top) of the limit | met |
