@@ -40,7 +40,7 @@ through `signoff run` in full.
 | RTL of every unit at full size, `NUM_CHANNELS` = 6 | frozen at 9643c5a | `rtl/` |
 | reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build, within the 40 s budget | `tb/` |
 | gate-level runs from random starts | channel: 24 of 24 (run 14); top: 20 of 24 in run 13, whose bench predates the FIFO tests' fix | top open |
-| mutants | 29 of 30 caught (needs 26), 19 of 20 in control logic | `make mutants` |
+| mutants | 29 of 30 caught (needs 26), 19 of 20 in control logic; CI on commit 6dbae2a passes bench, coverage and mutants | `make mutants` |
 | coverage | lines 99.7%, branches 99.2% at the top; 100% and 99.5% in the channel | CI |
 | channel: tree, routing, ECO, fill, GDS, views | done; setup +0.445 ns, hold +0.070 ns, DRC, LVS, antenna, IR clean | runs 11 to 14 |
 | channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
