@@ -128,3 +128,8 @@ Fill cleared the global density rules and 35 of the 36 Metal2 windows of run
 judged by the channel's own run. Two 800 um windows stay under 25% on Metal2
 and Metal3; both overlap channels, whose own fill stops short of that
 coverage on those layers.
+
+A later ``--only structure,equiv`` run on the same database passed structure
+with the test-mode latch under ``[[allow]]``. ``[[inserted]]`` refused the
+channels' ``scan_in`` pins (``matches no port of the final netlist``), so the
+equivalence miss on them stays open.
