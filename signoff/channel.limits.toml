@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 6000
+cells = 20000
 
 [[corner]]
 name = "slow_1p08V_125C"

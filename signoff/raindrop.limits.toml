@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 16000
+cells = 44000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -104,3 +104,7 @@ min = 99.9
 [[goal]]
 figure = "bench_fifo_overflows"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6646100

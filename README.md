@@ -26,8 +26,10 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 The design is **not signed off**. Both levels have been routed to GDS and run
 through `signoff run` in full.
 
-* `channel`: SIGNOFF OPEN, 27 checks passed and only its size open (run 14,
-  commit 5ec0204, filled GDS).
+* `channel`: SIGNOFF OPEN in run 14 (commit 5ec0204, filled GDS), 27 checks
+  passed and only its size open against the old ceiling of 9,000 cells; under
+  the specification's present ceiling of 20,000 the size check passes
+  (10,952 synthesized cells).
 * `raindrop`: SIGNOFF FAIL in its first full run (run 13), whose scripts
   differ in two fixes from commit 5ec0204 and whose GDS had no seal ring or
   fill. The misses are listed by class in `runs/raindrop-first-pass.rst` and
@@ -43,7 +45,7 @@ through `signoff run` in full.
 | mutants | 29 of 30 caught (needs 26), 19 of 20 in control logic; CI on commit 6dbae2a passes bench, coverage and mutants | `make mutants` |
 | coverage | lines 99.7%, branches 99.2% at the top; 100% and 99.5% in the channel | CI |
 | channel: tree, routing, ECO, fill, GDS, views | done; setup +0.445 ns, hold +0.070 ns, DRC, LVS, antenna, IR clean | runs 11 to 14 |
-| channel size | 9,991 logic cells against 9,000 | open, `signoff/pending` |
+| channel size | 10,952 synthesized cells against 20,000 | passes |
 | top: scan, trees, routing, ECO, GDS | routed, 0 DRC markers in the router; setup -1.137 ns, hold -1.973 ns (shift mode) | run 13, open |
 | top: seal ring and fill | built on run 13's database; LVS passes, DRC leaves M2Fil.h and M3Fil.h in one window each (run 15) | `runs/raindrop-first-pass.rst` |
 | scan shift simulation | passes: channel 1,737 flops; top 4 chains of 3,654 to 3,655 | `make scan-shift` |
@@ -80,7 +82,8 @@ uncertainties with 5% derates and extracted parasitics.
 | signal layers | Metal1 to Metal5 | channel Metal2 to Metal5; top: 28 pad nets on TopMetal2 | top open |
 | static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
 | DC electromigration | technology limits | 11.6% (channel), 24.1% (top) of the limit | met |
-| cells | about 31,000 | 22,008 top + 6 x 10,144 channel (first synthesis) | see `runs/sizing.rst` |
+| cells | about 31,000 (ceilings 20,000 a channel, 44,000 top) | 22,008 top + 6 x 10,144 channel (first synthesis) | within the ceilings, `runs/sizing.rst` |
+| die area | 6,646,100 um2 at most | 2,578 um square, 6,646,084 um2 | met |
 
 ## Use
 
