@@ -118,9 +118,9 @@ reason = "station 1PPS, an outside pin asynchronous to every clock"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["spi_miso_core", "*u_host_if.frame_*", "*u_spi_slave.*", "*u_test_mode_latch*"]
+to = ["spi_miso_core", "*u_host_if.frame_*", "*u_spi_slave.*"]
 modes = ["func"]
-reason = "the SPI domain and the test mode latch take rst_n directly; rst_n rises only while spi_cs_n is high and spi_sck is idle"
+reason = "the SPI domain takes rst_n directly; rst_n rises only while spi_cs_n is high and spi_sck is idle"
 
 [[crossing]]
 scheme = "reset"
@@ -174,7 +174,7 @@ reason = "1PPS tag, held and taken on the synchronized tag toggle"
 # host interface
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_host_if.frame_toggle", "*u_host_if.answer_toggle"]
+from = ["*u_spi_slave.frame_toggle", "*u_host_if.answer_toggle"]
 reason = "SPI frame and answer toggles"
 
 [[crossing]]
