@@ -20,6 +20,9 @@ module dot_product (
     logic [5:0][WIDTH-1:0]    level2;
     logic [3:0][WIDTH-1:0]    level3;
     logic [3:0][WIDTH-1:0]    held_rows;
+    logic [1:0][WIDTH-1:0]    held_low_rows;
+    logic [WIDTH-2:0]         held_third_row;
+    logic [WIDTH-1:0]         held_fourth_row;
     logic [2:0][WIDTH-1:0]    level4;
     logic [1:0][WIDTH-1:0]    level5;
     logic [WIDTH-1:0]         first_sum_row;
@@ -86,11 +89,17 @@ module dot_product (
     assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
 
     // stage a, each product as four rows
+    // no partial product reaches bit 48, so the third row takes the sign correction row's 1
+    // there for every operand pair, and that bit is a constant that is not held
     always_ff @(posedge clk) begin
         if (first || second) begin
-            held_rows <= level3;
+            held_low_rows <= level3[1:0];
+            held_third_row <= level3[2][WIDTH-2:0];
+            held_fourth_row <= level3[3];
         end
     end
+
+    assign held_rows = {held_fourth_row, 1'b1, held_third_row, held_low_rows};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

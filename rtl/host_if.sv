@@ -148,6 +148,7 @@ module host_if #(
     STATE_IDLE,
     STATE_DECODE,
     STATE_EXECUTE,
+    STATE_ANSWER,
     STATE_CHANNEL,
     STATE_RETURN
   } state_t;
@@ -193,7 +194,8 @@ module host_if #(
   logic        loop_issue;
   logic        obs_issue;
   logic [5:0]  register;
-  logic [31:0] global_rdata;
+  logic [3:0][31:0] global_group;
+  logic [3:0][31:0] group_held;
 
   logic        ctrl_obs_en;
   logic [7:0]  irq_status;
@@ -210,6 +212,7 @@ module host_if #(
   logic        request_clk;
   logic        decode_clk;
   logic        answer_clk;
+  logic        group_clk;
   logic        loop_rdata_clk;
   logic        obs_rdata_clk;
   logic        ctrl_clk;
@@ -368,9 +371,14 @@ module host_if #(
         STATE_EXECUTE: begin
           if (channel_access) begin
             state <= STATE_CHANNEL;
+          end else if (!request_write) begin
+            state <= STATE_ANSWER;
           end else begin
             state <= STATE_IDLE;
           end
+        end
+        STATE_ANSWER: begin
+          state <= STATE_IDLE;
         end
         STATE_CHANNEL: begin
           if (host_grant && request_write) begin
@@ -397,8 +405,8 @@ module host_if #(
   // answer to the spi domain; writes are answered too, so that the toggles
   // stay equal between frames
   assign answer_return = (state == STATE_RETURN) & (return_count == 3'd0);
-  assign answer_now = (execute & ~channel_access) | ((state == STATE_CHANNEL) & host_grant & request_write) | answer_return;
-  assign answer_load = (execute & ~channel_access & ~request_write) | answer_return;
+  assign answer_now = (execute & ~channel_access & request_write) | (state == STATE_ANSWER) | ((state == STATE_CHANNEL) & host_grant & request_write) | answer_return;
+  assign answer_load = (state == STATE_ANSWER) | answer_return;
 
   always_ff @(posedge core_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
@@ -422,8 +430,10 @@ module host_if #(
       answer_data <= cfg_rdata;
     end else if (decode_refused) begin
       answer_data <= 32'hFFFF_FFFF;
+    end else if (decode_global) begin
+      answer_data <= group_held[register[5:4]];
     end else begin
-      answer_data <= global_rdata;
+      answer_data <= 32'd0;
     end
   end
 
@@ -967,53 +977,78 @@ module host_if #(
   end
 
   // register read
+  // the registers lie across the whole die, so the read is taken in two steps: each group of
+  // sixteen addresses is selected by address[3:0] and held in the execute cycle, and
+  // address[5:4] picks the held group in the answer cycle
   always_comb begin
-    global_rdata = 32'd0;
-    if (decode_global) begin
-      case (register)
-        ADDR_ID: global_rdata = {24'h524401, 8'(NUM_CHANNELS)};
-        ADDR_CTRL: global_rdata = {29'd0, ctrl_obs_en, ctrl_core_reset, ctrl_smp_reset};
-        ADDR_STATUS: global_rdata = {25'd0, obs_busy, track_busy, fifo_reading, obs_pending, loop_pending, core_in_reset, smp_in_reset};
-        ADDR_IRQ_STATUS: global_rdata = {24'd0, irq_status};
-        ADDR_IRQ_ENABLE: global_rdata = {24'd0, irq_enable};
-        ADDR_CHAN_RESET: global_rdata = 32'(chan_reset);
-        ADDR_TRACK_EN: global_rdata = 32'(track_en);
-        ADDR_EPOCH_WORDS: global_rdata = {12'd0, epoch_words};
-        ADDR_EPOCHS_PER_SEC: global_rdata = {16'd0, epochs_per_sec};
-        ADDR_STROBE_WORDS: global_rdata = {5'd0, strobe_words};
-        ADDR_TRACK_SECONDS: global_rdata = {21'd0, track_seconds};
-        ADDR_HATCH_SHIFT: global_rdata = {28'd0, hatch_shift};
-        ADDR_FIFO_OVERFLOWS: global_rdata = {16'd0, fifo_overflows};
-        ADDR_FIFO_UNDERFLOWS: global_rdata = {16'd0, fifo_underflows};
-        ADDR_EPOCH_SAMPLES: global_rdata = {10'd0, epoch_samples};
-        ADDR_SECOND_COUNT: global_rdata = second_count;
-        ADDR_TRACK_SECOND: global_rdata = {21'd0, track_second};
-        ADDR_PPS_TAG: global_rdata = {tag_valid, tag_double, 3'd0, tag_offset};
-        ADDR_KC1: global_rdata = {8'd0, kc1};
-        ADDR_KC2: global_rdata = {8'd0, kc2};
-        ADDR_KL1: global_rdata = {8'd0, kl1};
-        ADDR_KL2: global_rdata = {8'd0, kl2};
-        ADDR_ALPHA: global_rdata = {8'd0, alpha};
-        ADDR_BETA: global_rdata = {8'd0, beta};
-        ADDR_IFC1: global_rdata = ifc1;
-        ADDR_IFC2: global_rdata = ifc2;
-        ADDR_WORD_TU: global_rdata = {8'd0, word_tu};
-        ADDR_FIT_R0: global_rdata = {8'd0, fit_r0};
-        ADDR_FIT_R1: global_rdata = {8'd0, fit_r1};
-        ADDR_FIT_R2: global_rdata = {8'd0, fit_r2};
-        ADDR_FIT_SHIFT: global_rdata = {10'd0, fit_shift2, 2'd0, fit_shift1, 2'd0, fit_shift0};
-        ADDR_LOOP_ADDR: global_rdata = {26'd0, loop_addr};
-        ADDR_LOOP_WDATA_LO: global_rdata = loop_wdata[31:0];
-        ADDR_LOOP_WDATA_HI: global_rdata = loop_wdata[63:32];
-        ADDR_LOOP_RDATA_LO: global_rdata = loop_rdata_held[31:0];
-        ADDR_LOOP_RDATA_HI: global_rdata = loop_rdata_held[63:32];
-        ADDR_OBS_ADDR: global_rdata = {26'd0, obs_addr};
-        ADDR_OBS_WDATA_LO: global_rdata = obs_wdata[31:0];
-        ADDR_OBS_WDATA_HI: global_rdata = obs_wdata[63:32];
-        ADDR_OBS_RDATA_LO: global_rdata = obs_rdata_held[31:0];
-        ADDR_OBS_RDATA_HI: global_rdata = obs_rdata_held[63:32];
-        default: global_rdata = 32'd0;
-      endcase
+    global_group = '0;
+    case (register[3:0])
+      ADDR_ID[3:0]: global_group[0] = {24'h524401, 8'(NUM_CHANNELS)};
+      ADDR_CTRL[3:0]: global_group[0] = {29'd0, ctrl_obs_en, ctrl_core_reset, ctrl_smp_reset};
+      ADDR_STATUS[3:0]: global_group[0] = {25'd0, obs_busy, track_busy, fifo_reading, obs_pending, loop_pending, core_in_reset, smp_in_reset};
+      ADDR_IRQ_STATUS[3:0]: global_group[0] = {24'd0, irq_status};
+      ADDR_IRQ_ENABLE[3:0]: global_group[0] = {24'd0, irq_enable};
+      ADDR_CHAN_RESET[3:0]: global_group[0] = 32'(chan_reset);
+      ADDR_TRACK_EN[3:0]: global_group[0] = 32'(track_en);
+      ADDR_EPOCH_WORDS[3:0]: global_group[0] = {12'd0, epoch_words};
+      ADDR_EPOCHS_PER_SEC[3:0]: global_group[0] = {16'd0, epochs_per_sec};
+      ADDR_STROBE_WORDS[3:0]: global_group[0] = {5'd0, strobe_words};
+      ADDR_TRACK_SECONDS[3:0]: global_group[0] = {21'd0, track_seconds};
+      ADDR_HATCH_SHIFT[3:0]: global_group[0] = {28'd0, hatch_shift};
+      default: global_group[0] = 32'd0;
+    endcase
+    case (register[3:0])
+      ADDR_FIFO_OVERFLOWS[3:0]: global_group[1] = {16'd0, fifo_overflows};
+      ADDR_FIFO_UNDERFLOWS[3:0]: global_group[1] = {16'd0, fifo_underflows};
+      ADDR_EPOCH_SAMPLES[3:0]: global_group[1] = {10'd0, epoch_samples};
+      ADDR_SECOND_COUNT[3:0]: global_group[1] = second_count;
+      ADDR_TRACK_SECOND[3:0]: global_group[1] = {21'd0, track_second};
+      ADDR_PPS_TAG[3:0]: global_group[1] = {tag_valid, tag_double, 3'd0, tag_offset};
+      default: global_group[1] = 32'd0;
+    endcase
+    case (register[3:0])
+      ADDR_KC1[3:0]: global_group[2] = {8'd0, kc1};
+      ADDR_KC2[3:0]: global_group[2] = {8'd0, kc2};
+      ADDR_KL1[3:0]: global_group[2] = {8'd0, kl1};
+      ADDR_KL2[3:0]: global_group[2] = {8'd0, kl2};
+      ADDR_ALPHA[3:0]: global_group[2] = {8'd0, alpha};
+      ADDR_BETA[3:0]: global_group[2] = {8'd0, beta};
+      ADDR_IFC1[3:0]: global_group[2] = ifc1;
+      ADDR_IFC2[3:0]: global_group[2] = ifc2;
+      ADDR_WORD_TU[3:0]: global_group[2] = {8'd0, word_tu};
+      ADDR_FIT_R0[3:0]: global_group[2] = {8'd0, fit_r0};
+      ADDR_FIT_R1[3:0]: global_group[2] = {8'd0, fit_r1};
+      ADDR_FIT_R2[3:0]: global_group[2] = {8'd0, fit_r2};
+      ADDR_FIT_SHIFT[3:0]: global_group[2] = {10'd0, fit_shift2, 2'd0, fit_shift1, 2'd0, fit_shift0};
+      default: global_group[2] = 32'd0;
+    endcase
+    case (register[3:0])
+      ADDR_LOOP_ADDR[3:0]: global_group[3] = {26'd0, loop_addr};
+      ADDR_LOOP_WDATA_LO[3:0]: global_group[3] = loop_wdata[31:0];
+      ADDR_LOOP_WDATA_HI[3:0]: global_group[3] = loop_wdata[63:32];
+      ADDR_LOOP_RDATA_LO[3:0]: global_group[3] = loop_rdata_held[31:0];
+      ADDR_LOOP_RDATA_HI[3:0]: global_group[3] = loop_rdata_held[63:32];
+      ADDR_OBS_ADDR[3:0]: global_group[3] = {26'd0, obs_addr};
+      ADDR_OBS_WDATA_LO[3:0]: global_group[3] = obs_wdata[31:0];
+      ADDR_OBS_WDATA_HI[3:0]: global_group[3] = obs_wdata[63:32];
+      ADDR_OBS_RDATA_LO[3:0]: global_group[3] = obs_rdata_held[31:0];
+      ADDR_OBS_RDATA_HI[3:0]: global_group[3] = obs_rdata_held[63:32];
+      default: global_group[3] = 32'd0;
+    endcase
+  end
+
+  clock_gate u_group_gate (
+    .clk     (core_clk),
+    .en      (execute & ~channel_access & ~request_write),
+    .test_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      group_held <= '0;
+    end else begin
+      group_held <= global_group;
     end
   end
 

@@ -140,8 +140,25 @@ module raindrop_core #(
   logic [47:0]               chan_dmp_data [NUM_CHANNELS];
   logic [47:0]               dmp_return_next;
 
-  // the flow stitches the scan chains
-  assign scan_out = 4'd0;
+  // scan chains through the channels
+  // chain k enters the upper channel of column k and leaves through the lower one; the flow
+  // appends the top's flip-flops to these chains and builds the last chain from them alone
+  localparam int COLUMNS = NUM_CHANNELS / 2;
+
+  logic [NUM_CHANNELS-1:0]   chan_scan_in;
+  logic [NUM_CHANNELS-1:0]   chan_scan_out;
+
+  if (COLUMNS > 3 || 2 * COLUMNS != NUM_CHANNELS) begin : u_chain_check
+    $error("the four scan chains take two equal rows of at most three channels");
+  end
+
+  for (genvar k = 0; k < COLUMNS; k++) begin : u_column_chain
+    assign chan_scan_in[k] = scan_in[k];
+    assign chan_scan_in[k + COLUMNS] = chan_scan_out[k];
+    assign scan_out[k] = chan_scan_out[k + COLUMNS];
+  end
+
+  assign scan_out[3:COLUMNS] = '0;
 
   // resets
   reset_ctrl #(
@@ -468,8 +485,8 @@ module raindrop_core #(
       .rst_n     (chan_rst_n[k]),
       .test_mode (test_mode),
       .scan_en   (scan_en),
-      .scan_in   (1'b0),
-      .scan_out  (),
+      .scan_in   (chan_scan_in[k]),
+      .scan_out  (chan_scan_out[k]),
       .bc_valid  (bc_valid),
       .bc_l1     (bc_l1),
       .bc_l5     (bc_l5),

@@ -87,8 +87,17 @@ set core_side [expr {max($area_side, $field_width, 2 * $channel_height + $spine_
 if {$core_side > $area_side} {
     puts [format "the channel outline sets the core: %.2f um against %.2f um from the area alone" $core_side $area_side]
 }
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+
+# frozen outline
+# the core keeps the size that the netlists of the rtl freeze gave at 52%, as the specification's
+# floorplan states; later rtl changes move the start utilization a little instead
+set core_width 1866.24
+set core_height 1867.32
+if {$field_width > $core_width || 2 * $channel_height + $spine_min > $core_height} {
+    error [format "the channels and the spine need %.2f x %.2f um, over the frozen core" $field_width [expr {2 * $channel_height + $spine_min}]]
+}
+puts [format "core start utilization %.2f%% of the frozen outline" \
+    [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # die
 # core ring room, pads and bond pads, then the seal ring; the die is set by the core

@@ -1,7 +1,8 @@
 # scan chains
-# four chains from the scan_in pads to the scan_out pads. Three pass through a column of two
-# channels each, behind the top's flip-flops nearest the upper channel's scan_in pin; the
-# fourth takes the rest of the top's flip-flops, one clock domain after the other
+# four chains from the scan_in pads to the scan_out pads. The rtl runs three of them through a
+# column of two channels each, and the top's flip-flops nearest the lower channel's scan_out pin
+# follow them here; the fourth takes the rest of the top's flip-flops, one clock domain after
+# the other
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -125,13 +126,13 @@ if {$column_share < 0} {
 }
 
 # column chains
-# each takes the core_clk flip-flops nearest its upper channel's scan_in pin
+# each takes the core_clk flip-flops nearest its lower channel's scan_out pin
 set strip_width [expr {round(30.0 * $dbu)}]
 set free [dict get $domains core_clk]
 set segments {}
 for {set k 0} {$k < $columns} {incr k} {
-    set channel [lindex $upper $k]
-    set pin [[$channel findITerm scan_in] getBBox]
+    set channel [lindex $lower $k]
+    set pin [[$channel findITerm scan_out] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set ranked {}
@@ -143,7 +144,7 @@ for {set k 0} {$k < $columns} {incr k} {
     set taken [lmap entry [lrange $ranked 0 [expr {$column_share - 1}]] {lindex $entry 1}]
     set free [lmap entry [lrange $ranked $column_share end] {lindex $entry 1}]
     set order [safe_last [strip_order $taken $strip_width]]
-    lappend segments [list {*}$order $channel [lindex $lower $k]]
+    lappend segments [list [lindex $upper $k] $channel {*}$order]
 }
 
 # domain chain
@@ -185,15 +186,12 @@ for {set k 0} {$k < $chains} {incr k} {
             set previous $output
             incr lockups
         } elseif {[[$element getMaster] isBlock]} {
-            set input [$element findITerm scan_in]
-            lappend released [$input getNet]
-            $input disconnect
-            $input connect $previous
-            set output [$element findITerm scan_out]
-            if {[$output getNet] eq "NULL"} {
-                $output connect [odb::dbNet_create $block [$element getName]_scan_out]
+            # the rtl wires the channels into their chains, so this only confirms the order
+            set input_net [[$element findITerm scan_in] getNet]
+            if {$input_net ne $previous} {
+                error "chain $k reaches [$element getName] on [$previous getName], but its scan_in is on [$input_net getName]"
             }
-            set previous [$output getNet]
+            set previous [[$element findITerm scan_out] getNet]
             incr flops $channel_flops
         } else {
             [$element findITerm SCE] connect $scan_enable
@@ -216,7 +214,7 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 puts "scan lockup latches: $lockups"
 
-# the rtl held the scan outputs and the channels' scan inputs low; a tie cell left without load goes
+# the rtl held the last chain's scan output low; a tie cell left without load goes
 set removed 0
 foreach net [lsort -unique $released] {
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
