@@ -70,6 +70,14 @@ set_false_path -hold -from [get_ports pps_in]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# functional data in shift mode
+# every scan flip-flop captures SCD while scan_en is high, so its D pin takes no bit of a chain.
+# The crossings into core_clk (SPI frame, 1PPS tag, FIFO pointers, counts and reset handshakes)
+# end on D pins alone, and the chains change clock only through lockup latches into SCD pins;
+# hold of those crossing paths is left unchecked in this mode
+set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks {smp_clk spi_sck}] -to $core_data_pins
+
 # interrupt
 # irq is a level that the host samples without a clock; bound it, hold is meaningless
 set_max_delay 20.0 -ignore_clock_latency -to [get_ports irq]

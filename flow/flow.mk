@@ -3,6 +3,9 @@ YOSYS ?= yosys
 SIGNOFF ?= signoff
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# a stage that fails leaves no database behind for the next one to take
+.DELETE_ON_ERROR:
 CHANNEL_DIR := build/channel
 RAINDROP_DIR := build/raindrop
 CHANNEL_MODES := func shift

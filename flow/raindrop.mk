@@ -1,8 +1,9 @@
 CHANNEL_LEF ?= $(CHANNEL_DIR)/channel.lef
 CHANNEL_LIB ?= $(CHANNEL_DIR)/channel_slow.lib
+CHANNEL_TYP_LIB ?= $(CHANNEL_DIR)/channel_typ.lib
 CHANNEL_FAST_LIB ?= $(CHANNEL_DIR)/channel_fast.lib
 CHANNEL_DB ?= $(CHANNEL_DIR)/1_floorplan.odb
-export CHANNEL_LEF CHANNEL_LIB CHANNEL_FAST_LIB CHANNEL_DB
+export CHANNEL_LEF CHANNEL_LIB CHANNEL_TYP_LIB CHANNEL_FAST_LIB CHANNEL_DB
 export QT_QPA_PLATFORM := offscreen
 RAINDROP_TCL := flow/scripts/raindrop_load.tcl
 
@@ -49,28 +50,33 @@ $(RAINDROP_DIR)/3_place.odb: $(RAINDROP_DIR)/place.stamp
 # timing of a stage with one corner loaded at a time, as forwarded clocks need
 # $(call corner_reports,stage,environment)
 define corner_reports
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 		$(2) STAGE=$(1) CORNERS=$$corner $(OPENROAD) flow/scripts/raindrop_corner_report.tcl \
 			> $(RAINDROP_DIR)/$(1)_$$corner.log 2>&1 || { tail -n 30 $(RAINDROP_DIR)/$(1)_$$corner.log; exit 1; }; \
-		grep -E "^(core_clk|smp_clk|spi_sck|strobe|slow|fast) " $(RAINDROP_DIR)/$(1)_$$corner.log; \
+		grep -E "^(core_clk|smp_clk|spi_sck|strobe|slow|typ|fast) " $(RAINDROP_DIR)/$(1)_$$corner.log; \
 	done
 endef
 
 # clock trees
 # built against the channel's slow and fast views, whose clock tree path arcs give its insertion
-# forwarded clocks are reported with one corner loaded at a time
-$(RAINDROP_DIR)/cts.stamp: content-stamps $(RAINDROP_DIR)/3_place.odb $(CHANNEL_LIB) $(CHANNEL_FAST_LIB) \
-		constraints/raindrop_func.sdc flow/scripts/raindrop_corners.tcl flow/scripts/raindrop_cts.tcl \
-		flow/scripts/raindrop_strobe.tcl flow/scripts/raindrop_corner_report.tcl
+# forwarded clocks are balanced and reported with one corner loaded at a time
+$(RAINDROP_DIR)/cts.stamp: content-stamps $(RAINDROP_DIR)/3_place.odb $(CHANNEL_LIB) $(CHANNEL_TYP_LIB) $(CHANNEL_FAST_LIB) \
+		constraints/raindrop_func.sdc constraints/raindrop_shift.sdc flow/scripts/raindrop_corners.tcl \
+		flow/scripts/raindrop_cts.tcl flow/scripts/raindrop_shift_hold.tcl flow/scripts/raindrop_strobe.tcl \
+		flow/scripts/raindrop_corner_report.tcl
 	$(stamp)
 
 $(RAINDROP_DIR)/4_cts.odb: $(RAINDROP_DIR)/cts.stamp
 	$(call run_openroad,flow/scripts/raindrop_cts.tcl,$(RAINDROP_DIR)/cts.log)
-	@grep -E "^(channel insertion|channel flip-flops|balance|strobe_clk branch|tree|repaired) " $(RAINDROP_DIR)/cts.log
+	@grep -E "^(channel insertion|channel flip-flops|balance|strobe_clk branch|tree|repaired|test mode) " $(RAINDROP_DIR)/cts.log
+	$(call run_openroad,flow/scripts/raindrop_shift_hold.tcl,$(RAINDROP_DIR)/shift_hold.log)
+	@grep -E "^shift " $(RAINDROP_DIR)/shift_hold.log
 	@echo "openroad flow/scripts/raindrop_strobe.tcl"
-	@CORNERS=fast $(OPENROAD) flow/scripts/raindrop_strobe.tcl > $(RAINDROP_DIR)/strobe.log 2>&1 \
-		|| { tail -n 30 $(RAINDROP_DIR)/strobe.log; exit 1; }
-	@grep -E "^strobe " $(RAINDROP_DIR)/strobe.log
+	@for corner in fast slow typ; do \
+		CORNERS=$$corner $(OPENROAD) flow/scripts/raindrop_strobe.tcl > $(RAINDROP_DIR)/strobe_$$corner.log 2>&1 \
+			|| { tail -n 30 $(RAINDROP_DIR)/strobe_$$corner.log; exit 1; }; \
+		grep -E "^strobe " $(RAINDROP_DIR)/strobe_$$corner.log; \
+	done
 	$(call corner_reports,4_cts)
 
 # global route, antennas and detailed route
@@ -97,20 +103,20 @@ $(RAINDROP_DIR)/eco.stamp: content-stamps $(RAINDROP_DIR)/6_route.odb $(CHANNEL_
 	$(stamp)
 
 $(RAINDROP_DIR)/7_eco.odb: $(RAINDROP_DIR)/eco.stamp
-	$(call run_openroad,flow/scripts/raindrop_extract.tcl,$(RAINDROP_DIR)/extract.log)
+	$(call run_openroad,flow/scripts/raindrop_extract.tcl,$(RAINDROP_DIR)/extract.log,STAGE=6_route)
 	$(call run_openroad,flow/scripts/raindrop_eco.tcl,$(RAINDROP_DIR)/eco.log)
 	@grep -E "^(worst slack|tns|eco:)" $(RAINDROP_DIR)/eco.log
 
 # final database, netlist and placed view; the gds, seal ring and fill follow in finish.mk
-$(RAINDROP_DIR)/final.stamp: content-stamps $(RAINDROP_DIR)/7_eco.odb $(CHANNEL_LIB) $(CHANNEL_FAST_LIB) \
+$(RAINDROP_DIR)/final.stamp: content-stamps $(RAINDROP_DIR)/7_eco.odb $(CHANNEL_LIB) $(CHANNEL_TYP_LIB) $(CHANNEL_FAST_LIB) \
 		constraints/raindrop_func.sdc flow/scripts/raindrop_corners.tcl flow/scripts/raindrop_final.tcl \
-		flow/scripts/raindrop_corner_report.tcl
+		flow/scripts/raindrop_extract.tcl flow/scripts/raindrop_corner_report.tcl
 	$(stamp)
 
 $(RAINDROP_DIR)/final.odb: $(RAINDROP_DIR)/final.stamp
 	$(call run_openroad,flow/scripts/raindrop_final.tcl,$(RAINDROP_DIR)/final.log)
-	@grep -E "^(worst slack|tns)" $(RAINDROP_DIR)/final.log
-	$(call corner_reports,final,EXTRACT=1)
+	$(call run_openroad,flow/scripts/raindrop_extract.tcl,$(RAINDROP_DIR)/extract_final.log,STAGE=final)
+	$(call corner_reports,final,SPEF=1)
 
 # bonding list
 $(RAINDROP_DIR)/bonding.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb flow/scripts/raindrop_bonding.tcl

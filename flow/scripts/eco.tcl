@@ -10,7 +10,7 @@ proc placement_snapshot {block} {
     return $snapshot
 }
 
-proc repair_routed {block spef_prefix hold_margin setup_margin} {
+proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {}}} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${spef_prefix}_$corner.spef
     }
@@ -20,6 +20,9 @@ proc repair_routed {block spef_prefix hold_margin setup_margin} {
     set before [placement_snapshot $block]
 
     global_route -start_incremental
+    if {[llength $design_margins] == 2} {
+        repair_design -slew_margin [lindex $design_margins 0] -cap_margin [lindex $design_margins 1]
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
 

@@ -2,16 +2,20 @@ source [file dirname [info script]]/raindrop_corners.tcl
 set stage $::env(STAGE)
 read_db build/raindrop/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/raindrop_func.sdc
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+read_sdc constraints/raindrop_$mode.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(EXTRACT)]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set corner $::env(CORNERS)
+if {[info exists ::env(SPEF)]} {
+    read_spef build/raindrop/${stage}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
-set corner $::env(CORNERS)
-set channel_view [dict get [list slow $::env(CHANNEL_LIB) fast $::env(CHANNEL_FAST_LIB)] $corner]
+set channel_view [dict get [list slow $::env(CHANNEL_LIB) typ $::env(CHANNEL_TYP_LIB) fast $::env(CHANNEL_FAST_LIB)] $corner]
 set channel_insertion [lindex [dict get [view_insertion $channel_view] max] 0]
 
 # late and early arrival from the clock port, the pad included
@@ -54,12 +58,12 @@ foreach side {max min} {
     lappend lines [format "strobe %s at %s: slack %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $corner [get_property $path slack]]
 }
 set scene [sta::find_scene $corner]
-lappend lines [format "%s alone: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+lappend lines [format "%s %s alone: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner $mode \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 
-set report_file build/raindrop/${stage}_$corner.rpt
+set report_file build/raindrop/${stage}_${mode}_$corner.rpt
 sta::redirect_file_begin $report_file
 foreach line $lines {
     puts $line
@@ -69,6 +73,7 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 foreach line $lines {
     puts $line

@@ -17,6 +17,7 @@ if {[info exists ::env(CORNERS)]} {
 define_corners {*}$corners
 foreach {corner cells io sram channel} [list \
     slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C $::env(CHANNEL_LIB) \
+    typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C $::env(CHANNEL_TYP_LIB) \
     fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C $::env(CHANNEL_FAST_LIB)] {
     if {$corner ni $corners} continue
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib

@@ -166,6 +166,15 @@ for {set k 1} {$k < [llength $points]} {incr k} {
 }
 $strobe_clk_input connect $previous
 puts [format "strobe_clk branch: %d buffers over %.0f um" $branch_buffers [expr {double($travelled) / $dbu}]]
+
+# test mode latch
+# its enable is a clock pin on the far end of the rst_n repeaters, and their slew there broke
+# the clock slew limit; a buffer of its own beside the latch drives that pin alone
+set latch_enable [sta::sta_to_db_pin [get_pins -hierarchical *u_test_mode_latch*/GATE_N]]
+set enable_net [clock_buffer $block [[ord::get_db] findMaster sg13g2_buf_4] test_mode_gate_buffer [$latch_enable getNet] [[$latch_enable getInst] getLocation]]
+$latch_enable disconnect
+$latch_enable connect $enable_net
+puts "test mode latch: GATE_N on its own buffer"
 global_connect
 detailed_placement
 
@@ -338,7 +347,7 @@ foreach corner {slow fast} {
 # setup at the slow corner and hold at both; scan_en and the test mode stay held, since
 # their shift-mode paths run at 40 ns
 hold_strobe_data 1
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 hold_strobe_data 0

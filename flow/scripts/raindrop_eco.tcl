@@ -7,9 +7,10 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# hold is repaired with a margin for the sign-off corners' spread of wire capacitance
+# hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
+# capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
-repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 0.0
+repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 0.0 {10 10}
 hold_strobe_data 0
 
 # antennas left by detailed routing

@@ -84,7 +84,7 @@ report_worst_slack -min -digits 3
 # the north pads' nets pass between channels where rows are cut and no repeater can stand,
 # so long wires are left to the slew and capacitance repair at their drivers
 hold_strobe_data 1
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 3000
+repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
 # rebuffer chains
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 puts "rebuffer chains: [llength $chained] buffers removed"
 if {[llength $chained] > 0} {
     remove_buffers {*}[get_cells $chained]
-    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 3000
+    repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.08

@@ -21,14 +21,14 @@ foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 25
 
 # test nets
 # case analysis hides scan_en and the test mode from repair, so lift it for one more pass
 set test_mode [get_pins -hierarchical *u_test_mode_latch*/Q]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $test_mode
-repair_design
+repair_design -slew_margin 20 -cap_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 $test_mode
 global_connect
