@@ -87,6 +87,12 @@ returned in the same frame. The turnaround field gives the core at least
 core). A write is carried out after edge 63 and is complete before the next
 frame's address is taken. Frames are therefore carried out in order.
 
+Inside the core a frame is taken in the ``core_clk`` cycle in which its
+synchronized toggle is first seen while the host interface is idle, decoded
+in the next cycle and executed in the one after. A read of a global register returns the value that the register
+holds in the execute cycle, and the answer is handed to the SPI domain one
+cycle later, because the read is taken in two held steps across the die.
+
 Reads have no side effects, except that reading a channel's ``DUMP_LO``
 register loads that word's upper bits into the channel's dump shadow, which
 every ``DUMP_HI`` address of the channel returns.

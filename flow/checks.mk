@@ -9,10 +9,12 @@ CHECK_DIR := build/checks
 
 .PHONY: own-checks scan-shift scan-channel scan-raindrop flat-timing smp-clock utilization
 .PHONY: electromigration electromigration-channel electromigration-raindrop
+.PHONY: signal-layers signal-layers-channel signal-layers-raindrop
 
 own-checks:
 	@failed=; \
-	for check in scan-channel scan-raindrop flat-timing smp-clock utilization electromigration-channel electromigration-raindrop; do \
+	for check in scan-channel scan-raindrop flat-timing smp-clock utilization electromigration-channel electromigration-raindrop \
+		signal-layers-channel signal-layers-raindrop; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -82,3 +84,21 @@ electromigration-channel:
 
 electromigration-raindrop:
 	$(call electromigration,$(RAINDROP_SIGNOFF),electromigration_raindrop)
+
+# routed signal wires by layer, up to Metal5 at both levels
+signal-layers: signal-layers-channel signal-layers-raindrop
+
+define signal_layers
+	@mkdir -p $(CHECK_DIR)
+	@LAYERS_DB=$(1)/layout/final.odb $(CHECK_OPENROAD) -python flow/checks/signal_layers.py > $(CHECK_DIR)/$(2).log 2>&1; \
+	status=$$?; \
+	grep -E "^(LAYERS|routed|signal wire|port pins|above)" $(CHECK_DIR)/$(2).log \
+		|| { echo "LAYERS FAIL: no verdict, see $(CHECK_DIR)/$(2).log"; exit 1; }; \
+	exit $$status
+endef
+
+signal-layers-channel:
+	$(call signal_layers,$(CHANNEL_SIGNOFF),signal_layers_channel)
+
+signal-layers-raindrop:
+	$(call signal_layers,$(RAINDROP_SIGNOFF),signal_layers_raindrop)

@@ -97,7 +97,7 @@ output_ns = [0.0, 6.4]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the four scan chains are stitched after global placement from the scan_in pads through the top's scan flip-flops and the channels' own chains to the scan_out pads, which the RTL ties low, with two lockup latches; scan_en is low in functional use"
+reason = "the RTL runs three chains from the scan_in pads through a column of two channels each to the scan_out pads; the flow stitches the top's scan flip-flops behind the channels of each column and into the fourth chain, whose scan_out the RTL ties low, with two lockup latches; scan_en is low in functional use"
 
 [[allow]]
 what = "latch"

@@ -1,6 +1,6 @@
 # starting utilization of the chip's core: every standard cell, the channels' own included, and every sram
 # usage: openroad -no_init -exit flow/checks/utilization.tcl, with DB and CHANNEL_DB set to the floorplans
-# the core is derived from the cell area, so only the site grid moves the figure (under 0.25 points)
+# the core is the frozen outline, so cell area added after the rtl freeze moves the figure
 set target 52.0
 set tolerance 0.5
 

@@ -49,8 +49,8 @@ patterns = {
     "Activ": (1, 4.6, 5.8, 1.1),
     "GatPoly": (5, 4.98, 5.8, 1.1),
     "Metal1": (8, 4.0, 5.0, 1.0),
-    "Metal2": (10, 4.0, 5.0, 1.0),
-    "Metal3": (30, 4.0, 5.0, 1.0),
+    "Metal2": (10, 4.0, 5.0, 0.42),
+    "Metal3": (30, 4.0, 5.0, 0.42),
     "Metal4": (50, 4.0, 5.0, 1.0),
     "Metal5": (67, 4.0, 5.0, 1.0),
     "TopMetal1": (126, 6.5, 10.0, 3.0),
@@ -157,17 +157,18 @@ def tiles(region, width, height, pitch_x, pitch_y, origin):
 
 # metal gap fill
 # after the regular tiles, strips 1 um wide along the routing direction fill the gaps between
-# wires, because the regular tiles leave routed areas under the density minimum. Metal2, whose
-# pin access and routing leave the least room, takes strips of 2 um at the rules' spaces of
-# 0.42 um to drawn metal and to other fill; the others take 4 um strips, 0.5 um from drawn
-# metal and 0.6 um apart
+# wires, because the regular tiles leave routed areas under the density minimum. Metal2 and
+# Metal3, whose pin access and routing leave the least room in the channel, take strips of 2 um
+# at the rules' spaces of 0.42 um to drawn metal and to other fill, and Metal2 a second set
+# across the first in what is left; the others take 4 um strips, 0.5 um from drawn metal and
+# 0.6 um apart
 gap_width = 1.0
 gap_strips = {
-    8: ("horizontal", 4.0, 0.5, 0.6),
-    10: ("vertical", 2.0, 0.42, 0.42),
-    30: ("horizontal", 4.0, 0.5, 0.6),
-    50: ("vertical", 4.0, 0.5, 0.6),
-    67: ("horizontal", 4.0, 0.5, 0.6),
+    8: ("horizontal", 4.0, 0.5, 0.6, False),
+    10: ("vertical", 2.0, 0.42, 0.42, True),
+    30: ("horizontal", 2.0, 0.42, 0.42, False),
+    50: ("vertical", 4.0, 0.5, 0.6, False),
+    67: ("horizontal", 4.0, 0.5, 0.6, False),
 }
 
 print(f"{top.name}: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, {len(macros)} macro cells, "
@@ -192,20 +193,23 @@ for name in fill_layers:
     fill = tiles(free, edge, edge, pitch, pitch, origin)
     gaps = pya.Region()
     if number in gap_strips:
-        direction, gap_length, gap_space, gap_fill_space = gap_strips[number]
+        direction, gap_length, gap_space, gap_fill_space, cross = gap_strips[number]
         free = inside.sized(-um(max(gap_space, seal_margin))) - keepout.sized(um(gap_space))
         free -= fill.sized(um(gap_fill_space))
         across = gap_width + gap_fill_space
         along = gap_length + gap_fill_space
-        if direction == "horizontal":
-            gaps = tiles(free, gap_length, gap_width, along, across, None)
-        else:
-            gaps = tiles(free, gap_width, gap_length, across, along, None)
+        horizontal = (gap_length, gap_width, along, across)
+        vertical = (gap_width, gap_length, across, along)
+        first, second = (horizontal, vertical) if direction == "horizontal" else (vertical, horizontal)
 
         # each polygon of the free area has its own grid, so strips in neighbouring polygons
         # can come closer than the fill space; both strips of such a pair are dropped
-        crowded = gaps.space_check(um(gap_fill_space)).polygons()
-        gaps = gaps.not_interacting(crowded)
+        gaps = tiles(free, *first, None)
+        gaps = gaps.not_interacting(gaps.space_check(um(gap_fill_space)).polygons())
+        if cross:
+            rest = free - gaps.sized(um(gap_fill_space))
+            crossing = tiles(rest, *second, None)
+            gaps += crossing.not_interacting(crossing.space_check(um(gap_fill_space)).polygons())
     if fill.is_empty() and gaps.is_empty():
         failures.append(f"no {name} fill placed")
 

@@ -61,7 +61,13 @@ The RTL is frozen at commit 9643c5a, the last change to `rtl/`; the bench,
 constraints and flow go on changing. A later RTL change needs a reason from a
 report, a review or a failing test, and is listed here. The die and core
 outline derived from the frozen netlists is in the Floorplan section of the
-specification.
+specification, and the floorplan script keeps it for later changes.
+
+| commit | change | reason |
+|---|---|---|
+| 33ee7cd | host register read in two held steps, one `core_clk` cycle more before the answer (`doc/interface.rst`) | run 13 setup -1.137 ns from the request address through the flat read mux to `answer_data` |
+| 33ee7cd | channel scan chains wired in the RTL, upper to lower channel of each column | run 13 equivalence: the channels' `scan_in` pins rewired by the flow |
+| 33ee7cd | dot product: bit 48 of the third held row, a constant 1, no longer held | run 13 rtl check: synthesis replaced that register by its constant |
 
 ## Targets and measured results
 
