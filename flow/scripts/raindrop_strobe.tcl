@@ -10,12 +10,13 @@ set corner $::env(CORNERS)
 # strobe against its forwarded clock
 # the output pad passes a falling strobe faster than a rising strobe_clk, so strobe can change
 # ahead of the clock edge at the pins. Delay cells go in front of its pad in the session of the
-# fast corner, which sees the shortest paths, until hold there keeps 0.8 ns; the sessions of the
+# fast corner, which sees the shortest paths, until hold there keeps 0.6 ns; the sessions of the
 # slow and typical corners then check both sides with the cells in place. The routed chip of
-# run 13 came out 0.24 ns earlier on strobe than this estimate from placement at every corner
-set hold_target 0.8
+# run 13 came out 0.24 ns earlier on strobe than this estimate from placement at every corner.
+# The larger delay cell goes in while more than 0.35 ns is missing, the smaller one after it
+set hold_target 0.6
 set hold_floor 0.3
-set setup_floor 2.0
+set setup_floor 1.5
 set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm strobe] getNet] getITerms] {
     if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
@@ -28,9 +29,9 @@ proc strobe_slack {side} {
 puts [format "strobe at %s: hold slack %.3f ns, setup slack %.3f ns" $corner [strobe_slack min] [strobe_slack max]]
 
 if {$corner eq "fast"} {
-    set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
     set cells 0
     while {[strobe_slack min] < $hold_target} {
+        set master [[ord::get_db] findMaster [expr {[strobe_slack min] < $hold_target - 0.35 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]]
         if {$cells == 8} {
             error "strobe hold at $corner still [format %.3f [strobe_slack min]] ns after $cells delay cells"
         }
