@@ -89,29 +89,45 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
 # rebuffer chains
 # setup repair strung forty single buffers in series on a dot-product sum and then missed
-# that path by 1.2 ns; chains of them are taken out and the path repaired by sizing
-set chained {}
+# that path by 1.2 ns; runs of five or more linked rebuffer cells are taken out one at a time,
+# since removing a whole list at once crashed in the global router's net callback, and the
+# paths are repaired again by sizing
+set links {}
 foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
-    set input_driver [[$inst findITerm A] getNet]
-    set previous [$input_driver getFirstOutput]
-    set next_loads [[[$inst findITerm X] getNet] getITerms]
-    set linked 0
-    if {$previous ne "NULL" && [string match rebuffer* [[$previous getInst] getName]]} {
-        set linked 1
-    }
-    foreach iterm $next_loads {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-            set linked 1
+            dict lappend links [$inst getName] [[$iterm getInst] getName]
+            dict lappend links [[$iterm getInst] getName] [$inst getName]
         }
     }
-    if {$linked} {
-        lappend chained [$inst getName]
+}
+set chained {}
+set seen {}
+foreach name [dict keys $links] {
+    if {[dict exists $seen $name]} continue
+    set run {}
+    set pending [list $name]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending next]
+        if {[dict exists $seen $next]} continue
+        dict set seen $next 1
+        lappend run $next
+        lappend pending {*}[dict get $links $next]
+    }
+    if {[llength $run] >= 5} {
+        lappend chained {*}$run
     }
 }
 puts "rebuffer chains: [llength $chained] buffers removed"
 if {[llength $chained] > 0} {
-    remove_buffers {*}[get_cells $chained]
+    # an empty argument would strip every buffer, the clock trees too
+    foreach name $chained {
+        if {[$block findInst $name] eq "NULL"} {
+            error "rebuffer cell $name is gone before its removal"
+        }
+        remove_buffers [get_cells $name]
+    }
     repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering
 }
