@@ -133,7 +133,44 @@ if {[llength $chained] > 0} {
 }
 repair_timing -hold -hold_margin 0.08
 hold_strobe_data 0
-# a repeater on a wire between channels stands where no row is, and takes the nearest site
+# a repeater on a wire between channels stands where no row is, and takes the nearest site;
+# one that repair put over a channel or an sram is first moved to the nearest row, which can
+# lie further away than the placer searches
+proc move_onto_rows {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set rows [lmap row [$block getRows] {$row getBBox}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+        lassign [$inst getLocation] x y
+        set covered 0
+        foreach box $macros {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} continue
+        set best {}
+        foreach box $rows {
+            set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+            set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $row_x [$box yMin]]
+            }
+        }
+        puts [format "moved onto rows: %s by %.1f um" [$inst getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+    }
+    return $moved
+}
+move_onto_rows $block
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file build/raindrop/5_congestion_repair.rpt
