@@ -134,41 +134,46 @@ if {[llength $chained] > 0} {
 repair_timing -hold -hold_margin 0.08
 hold_strobe_data 0
 # a repeater on a wire between channels stands where no row is, and takes the nearest site;
-# one that repair put over a channel or an sram is first moved to the nearest row, which can
-# lie further away than the placer searches
+# one that repair put over a channel, an sram or a cut in the rows is first moved to the
+# nearest row, which can lie further away than the placer searches
 proc move_onto_rows {block} {
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
-        }
+    set dbu [$block getDbUnitsPerMicron]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
     }
-    set rows [lmap row [$block getRows] {$row getBBox}]
-    set moved 0
+    set row_ys [lsort -integer [dict keys $segments]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    set bottom [lindex $row_ys 0]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
         lassign [$inst getLocation] x y
-        set covered 0
-        foreach box $macros {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                set covered 1
-                break
+        set width [[$inst getMaster] getWidth]
+        set row_y [expr {$bottom + round(double($y - $bottom) / $row_height) * $row_height}]
+        set inside 0
+        if {[dict exists $segments $row_y]} {
+            foreach span [dict get $segments $row_y] {
+                if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+                    set inside 1
+                    break
+                }
             }
         }
-        if {!$covered} continue
+        if {$inside} continue
         set best {}
-        foreach box $rows {
-            set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
-            set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $row_x [$box yMin]]
+        dict for {segment_y spans} $segments {
+            foreach span $spans {
+                set segment_x [expr {min(max($x, [lindex $span 0]), [lindex $span 1] - $width)}]
+                set distance [expr {abs($segment_x - $x) + abs($segment_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $segment_x $segment_y]
+                }
             }
         }
-        puts [format "moved onto rows: %s by %.1f um" [$inst getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+        puts [format "moved onto rows: %s by %.1f um" [$inst getName] [expr {[lindex $best 0] / double($dbu)}]]
         $inst setLocation [lindex $best 1] [lindex $best 2]
-        incr moved
     }
-    return $moved
 }
 move_onto_rows $block
 global_route -start_incremental
