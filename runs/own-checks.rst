@@ -454,3 +454,28 @@ older than the layout:
 
     build/signoff/channel/parasitics/slow_1p08V_125C.spef is missing: the hand-off parasitics come from a sign-off run of the level
     build/signoff/channel-timing/parasitics/slow_1p08V_125C.spef is older than build/channel/final.gds: run signoff on channel again
+
+Signal layers
+-------------
+
+``flow/checks/signal_layers.py`` (``make signal-layers``) decodes every
+routed wire of the signal nets of a level's final database and fails on any
+wire or via above Metal5, on a database that it cannot read and on a level
+with no routed signal net. It prints the chip ports' pin layers apart,
+because the ports stand on the bond pads. On run 13's final database of the
+top (commit 76957c0) it passed:
+
+::
+
+    routed signal nets: 30876
+    signal wire shapes by layer: Metal1 104461, Metal2 414464, Metal3 235615, Metal4 40984, Metal5 11675
+    port pins by layer: TopMetal2 56
+    LAYERS PASS: 0 signal nets with wires above Metal5
+
+With ``TOP_LAYER=Metal4`` on the routed channel, whose signals use Metal5,
+it failed as it must (exit status 1):
+
+::
+
+    above Metal4: _00721_ on Metal5
+    LAYERS FAIL: 616 signal nets with wires above Metal4
