@@ -57,6 +57,15 @@ define corner_reports
 	done
 endef
 
+# the same in shift mode, at the slow and fast corners
+define shift_reports
+	@for corner in slow fast; do \
+		$(2) MODE=shift STAGE=$(1) CORNERS=$$corner $(OPENROAD) flow/scripts/raindrop_corner_report.tcl \
+			> $(RAINDROP_DIR)/$(1)_shift_$$corner.log 2>&1 || { tail -n 30 $(RAINDROP_DIR)/$(1)_shift_$$corner.log; exit 1; }; \
+		grep -E "^(slow|fast) " $(RAINDROP_DIR)/$(1)_shift_$$corner.log; \
+	done
+endef
+
 # clock trees
 # built against the channel's slow and fast views, whose clock tree path arcs give its insertion
 # forwarded clocks are balanced and reported with one corner loaded at a time
@@ -110,13 +119,14 @@ $(RAINDROP_DIR)/7_eco.odb: $(RAINDROP_DIR)/eco.stamp
 # final database, netlist and placed view; the gds, seal ring and fill follow in finish.mk
 $(RAINDROP_DIR)/final.stamp: content-stamps $(RAINDROP_DIR)/7_eco.odb $(CHANNEL_LIB) $(CHANNEL_TYP_LIB) $(CHANNEL_FAST_LIB) \
 		constraints/raindrop_func.sdc flow/scripts/raindrop_corners.tcl flow/scripts/raindrop_final.tcl \
-		flow/scripts/raindrop_extract.tcl flow/scripts/raindrop_corner_report.tcl
+		constraints/raindrop_shift.sdc flow/scripts/raindrop_extract.tcl flow/scripts/raindrop_corner_report.tcl
 	$(stamp)
 
 $(RAINDROP_DIR)/final.odb: $(RAINDROP_DIR)/final.stamp
 	$(call run_openroad,flow/scripts/raindrop_final.tcl,$(RAINDROP_DIR)/final.log)
 	$(call run_openroad,flow/scripts/raindrop_extract.tcl,$(RAINDROP_DIR)/extract_final.log,STAGE=final)
 	$(call corner_reports,final,SPEF=1)
+	$(call shift_reports,final,SPEF=1)
 
 # bonding list
 $(RAINDROP_DIR)/bonding.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb flow/scripts/raindrop_bonding.tcl

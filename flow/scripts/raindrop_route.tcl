@@ -1,5 +1,9 @@
 source [file dirname [info script]]/raindrop_corners.tcl
 read_db build/raindrop/5_global_route.odb
+
+# detailed routing is most of the top's run time, so it takes eight threads, fixed so that a
+# rebuild routes exactly the same
+set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # filler
