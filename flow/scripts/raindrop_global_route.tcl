@@ -80,6 +80,50 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# rows
+# a repair buffer over a channel, an sram or a cut in the rows moves to the nearest row before
+# any legalization, hold repair's own included, since that row can lie further away than the
+# placer searches
+proc move_onto_rows {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set row_ys [lsort -integer [dict keys $segments]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    set bottom [lindex $row_ys 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set row_y [expr {$bottom + round(double($y - $bottom) / $row_height) * $row_height}]
+        set inside 0
+        if {[dict exists $segments $row_y]} {
+            foreach span [dict get $segments $row_y] {
+                if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+                    set inside 1
+                    break
+                }
+            }
+        }
+        if {$inside} continue
+        set best {}
+        dict for {segment_y spans} $segments {
+            foreach span $spans {
+                set segment_x [expr {min(max($x, [lindex $span 0]), [lindex $span 1] - $width)}]
+                set distance [expr {abs($segment_x - $x) + abs($segment_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $segment_x $segment_y]
+                }
+            }
+        }
+        puts [format "moved onto rows: %s by %.1f um" [$inst getName] [expr {[lindex $best 0] / double($dbu)}]]
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+    }
+}
+
 # repair with routed wires
 # the north pads' nets pass between channels where rows are cut and no repeater can stand,
 # so long wires are left to the slew and capacitance repair at their drivers
@@ -131,51 +175,11 @@ if {[llength $chained] > 0} {
     repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering
 }
+move_onto_rows $block
 repair_timing -hold -hold_margin 0.08
 hold_strobe_data 0
-# a repeater on a wire between channels stands where no row is, and takes the nearest site;
-# one that repair put over a channel, an sram or a cut in the rows is first moved to the
-# nearest row, which can lie further away than the placer searches
-proc move_onto_rows {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set segments {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set row_ys [lsort -integer [dict keys $segments]]
-    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
-    set bottom [lindex $row_ys 0]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
-        lassign [$inst getLocation] x y
-        set width [[$inst getMaster] getWidth]
-        set row_y [expr {$bottom + round(double($y - $bottom) / $row_height) * $row_height}]
-        set inside 0
-        if {[dict exists $segments $row_y]} {
-            foreach span [dict get $segments $row_y] {
-                if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
-                    set inside 1
-                    break
-                }
-            }
-        }
-        if {$inside} continue
-        set best {}
-        dict for {segment_y spans} $segments {
-            foreach span $spans {
-                set segment_x [expr {min(max($x, [lindex $span 0]), [lindex $span 1] - $width)}]
-                set distance [expr {abs($segment_x - $x) + abs($segment_y - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $segment_x $segment_y]
-                }
-            }
-        }
-        puts [format "moved onto rows: %s by %.1f um" [$inst getName] [expr {[lindex $best 0] / double($dbu)}]]
-        $inst setLocation [lindex $best 1] [lindex $best 2]
-    }
-}
-move_onto_rows $block
+
+# a repeater on a wire between channels stands where no row is, and takes the nearest site
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file build/raindrop/5_congestion_repair.rpt
