@@ -104,3 +104,26 @@ rows hold no filler cells before routing. It counted no Pad.fR marker.
 
 Not run: the extra rules on the chip, any rule check of the routed chip but
 density, and sign-off's drc and lvs on the chip's final layout.
+
+Channel fill raised on Metal2 and Metal3
+----------------------------------------
+
+Run 15 left one 800 um window under 25% on each of Metal2 and Metal3, both
+over channels, whose own fill stopped at 25.5% and 24.4% on those layers.
+``fill.py`` now places the regular Metal2 and Metal3 tiles 0.42 um from
+drawn metal, the rules' fill-to-metal space, gives Metal3 the 1 x 2 um gap
+strips at 0.42 um that Metal2 already had, and adds on Metal2 a second set of
+strips across the first in the space that remains. The figures are the
+coverage that ``fill.py`` prints on the routed channel:
+
+================================= ======= =======
+channel fill                      Metal2  Metal3
+================================= ======= =======
+run 14                            25.5%   24.4%
+tiles at 0.42 um, Metal3 strips   26.0%   29.5%
+and Metal2 crossing strips        27.7%   29.5%
+================================= ======= =======
+
+The channel's sign-off run on that fill (run 16, commit 006a72c) passed
+every check, DRC with the density and fill rules included. The chip's
+windows are judged on the top's next filled GDS.

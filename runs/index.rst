@@ -26,6 +26,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 13  5ec0204* raindrop   sign-off FAIL       -1.137   -1.414    -1.973    0        0     535,200 top cells; no fill, no seal ring
 14  5ec0204  channel    sign-off OPEN       +0.445   0.000     +0.070    0        0     run 12 with fill in the channel's GDS
 15  5ec0204  raindrop   drc, lvs (--only)   --       --        --        --       2     run 13 sealed and filled; LVS passes
+16  006a72c  channel    sign-off PASS       +0.445   0.000     +0.070    0        0     run 14 with Metal2 and Metal3 fill raised
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
