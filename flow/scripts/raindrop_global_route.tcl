@@ -133,9 +133,12 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
 # rebuffer chains
 # setup repair strung forty single buffers in series on a dot-product sum and then missed
-# that path by 1.2 ns; runs of five or more linked rebuffer cells are taken out one at a time,
-# since removing a whole list at once crashed in the global router's net callback, and the
-# paths are repaired again by sizing
+# that path by 1.2 ns; where repair ends more than 0.2 ns short, runs of five or more linked
+# rebuffer cells are taken out one at a time, since removing a whole list at once crashed in
+# the global router's net callback, and the paths are repaired again by sizing. A repair that
+# ended at -0.059 ns fell to -0.360 ns with its runs taken out, so a near miss keeps them
+set repaired_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+puts [format "setup after repair: %.3f ns" $repaired_slack]
 set links {}
 foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -159,7 +162,7 @@ foreach name [dict keys $links] {
         lappend run $next
         lappend pending {*}[dict get $links $next]
     }
-    if {[llength $run] >= 5} {
+    if {[llength $run] >= 5 && $repaired_slack < -0.2} {
         lappend chained {*}$run
     }
 }
