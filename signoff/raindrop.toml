@@ -123,6 +123,13 @@ modes = ["func"]
 reason = "the SPI domain takes rst_n directly; rst_n rises only while spi_cs_n is high and spi_sck is idle"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_core.u_chan[*].u_channel.scan_in"]
+modes = ["func"]
+reason = "the scan_in pads reach the first channel of chains 0 to 2, whose scan_in pin feeds only the SCD pin of the channel's first chain flip-flop; scan_en is low in functional use, so no flip-flop takes it, and shift mode times it against core_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

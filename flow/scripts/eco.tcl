@@ -22,6 +22,7 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
     global_route -start_incremental
     if {[llength $design_margins] == 2} {
         repair_design -slew_margin [lindex $design_margins 0] -cap_margin [lindex $design_margins 1]
+        buffer_slew_misses $block
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
@@ -69,6 +70,28 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
     detailed_route -droute_end_iter 64 -verbose 1
     repair_routed_antennas
     check_placement -verbose
+}
+
+# slew misses that repair leaves
+# a driver with a single size (a22oi) cannot be strengthened, and repair left its long wire to
+# an sram pin over the limit; a buffer beside the driver takes the wire. Pad pins are left out,
+# since their Liberty limits lie below any board load
+proc buffer_slew_misses {block} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {[string match */pad $name]} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [[sta::sta_to_db_pin [get_pins -of_objects $net -filter direction==output]] getInst]
+        set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name eco_slew_buffer_$count
+        puts "eco: [get_full_name $net] buffered beside [$driver getName]"
+        incr count
+    }
 }
 
 # antennas left by detailed routing
