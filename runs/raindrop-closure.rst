@@ -1,10 +1,12 @@
 Top level: closure pass
 =======================
 
-Run 17 rebuilt the top from committed files, from synthesis to the sealed
-and filled GDS, after the fixes below, each taken from run 13's sign-off
-reports. The channel under it is run 16's, whose own sign-off run passed on
-the same GDS. Flow steps used 4 threads, detailed routing 8.
+Run 17 rebuilt the top from committed files (commit 68deef6), from
+synthesis to the sealed and filled GDS, after the fixes below, each taken
+from run 13's sign-off reports, and ran ``signoff run
+signoff/raindrop.toml --record`` in full. The channel under it is run 16's,
+whose own sign-off run passed on the same channel GDS. Flow steps used 4
+threads, detailed routing 8 (26 minutes to 0 markers).
 
 Host register read
 ------------------
@@ -146,3 +148,51 @@ fell to -0.360 ns. A wire repeater that repair put on the ``scan_in[3]``
 net over the upper channels could not be legalized (DPL-0036, inside hold
 repair); repair buffers outside every row segment now move to the nearest
 row first (505 um for that one).
+
+Sign-off of run 17
+------------------
+
+::
+
+    FAIL  crossings    16 of 17 items passed
+            fail unlisted/func: 3 crossings with no [[crossing]] entry: scan_in[2] (asynchronous)
+            to u_core.u_chan[2].u_channel.scan_in (core_clk)
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst
+            u_core.u_track_engine.u_loop_sram.u_macro/A_DIN[31] 0.6329 ns (at most 0.5952)
+    OPEN  routing      5 of 6 items passed (top_layer, the tool row)
+    SIGNOFF FAIL raindrop (not signed off): 20 passed; failed: gatesim, equiv, rtl, crossings,
+            drc, slack, clocks, levels, record; open: routing, electrical
+    figures: synth_cells=26001 cell_area_um2=5.4492e+05 power_mw=117.74
+             setup_slack_ns=0.047753 hold_slack_ns=0.065737
+
+Every failure but the crossing was of the kind "nothing fails under the
+pending row": slack, clocks, equivalence, the rtl check, gate-level runs
+(24 of 24 from random starts on both netlists), DRC with the chip's fill
+(the density windows included), levels and record passed, and their rows
+left ``signoff/pending``. The power figure now counts the six channels
+(6 x 11.3 mW) beside the top's own 50.0 mW.
+
+============================ ============================ ================================
+item                         run 13                       run 17
+============================ ============================ ================================
+setup, slow                  -1.137 ns (10 endpoints)     +0.048 ns
+hold, func, fast             -0.076 ns (strobe)           +0.066 ns; strobe +0.255 ns
+strobe hold slow, typ, fast  +0.594, +0.133, -0.076 ns    +1.357, +0.620, +0.255 ns
+strobe setup slow            +4.31 ns                     +4.28 ns
+hold, shift                  -1.973 ns (115 endpoints)    +0.066 ns
+capacitance                  5 pins, 323 fF over 300      none
+slew                         none                         1 pin, 0.633 ns over 0.595
+clock slew                   311 ps at GATE_N             within 150 ps
+crossings                    13 of 17                     16 of 17 (scan_in to the channels)
+equivalence, rtl             fail, fail                   pass, pass
+DRC                          no fill (run 15: 2 windows)  pass
+============================ ============================ ================================
+
+The crossing is the ``scan_in`` pads' new path into the channels' chains,
+which now has an entry of its own for functional mode (the check passed 18
+of 18 items on run 17's netlist). The slew miss is an a22oi_1, a cell of one
+size, driving a 470 um wire into the loop SRAM's data pin; repair_design
+found it on the routed chip and could not mend it. The ECO stage now puts a
+buffer beside such a driver, and run 18 is that ECO on run 17's routed
+database.
