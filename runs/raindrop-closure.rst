@@ -1,7 +1,7 @@
 Top level: closure pass
 =======================
 
-Run 17 rebuilt the top from committed files (commit 68deef6), from
+Run 17 rebuilt the top from committed files (commit 79dd782), from
 synthesis to the sealed and filled GDS, after the fixes below, each taken
 from run 13's sign-off reports, and ran ``signoff run
 signoff/raindrop.toml --record`` in full. The channel under it is run 16's,
