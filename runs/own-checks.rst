@@ -479,3 +479,23 @@ it failed as it must (exit status 1):
 
     above Metal4: _00721_ on Metal5
     LAYERS FAIL: 616 signal nets with wires above Metal4
+
+Run 17
+------
+
+``make own-checks`` on run 17 (top) beside run 16 (channel) passed every
+check:
+
+::
+
+    SCAN PASS: 4 chains of 3684 to 3686 flops, no reset during shift and capture
+    FLAT PASS (func slow): 6 channel copies, setup WNS 0.048 TNS 0.000 ns, hold WNS 0.189 TNS 0.000 ns
+    FLAT PASS (shift fast): 6 channel copies, setup WNS 6.530 TNS 0.000 ns, hold WNS 0.064 TNS 0.000 ns
+    SMP_CLK PASS (slow): 525 flip-flops, insertion 1.095 to 1.253 ns (limit 3.5), skew 0.158 ns (limit 0.5)
+    UTILIZATION PASS: 52.18% of the core, within 51.5 to 52.5%
+    EM PASS: worst 40.5% of the limit (VDD Metal1), VDD VSS
+    LAYERS PASS: 0 signal nets with wires above Metal5
+
+The top's current density rose from 24.1% (run 13) to 40.5% of the limit
+because sign-off's current files now carry the channels' power beside the
+top's (117.7 mW in all, against 49.3 mW for the top alone in run 13).

@@ -12,7 +12,7 @@ and two 64x64 engine memories) and a 56-pad ring.
 
 ![routed chip](runs/raindrop_routed.png)
 
-The picture is the routed top level of run 13 (six channels as hardened
+The picture is the routed top level of run 17 (six channels as hardened
 blocks, the two engine SRAMs in the spine, pad ring), from `make
 image-raindrop`, reduced in size.
 
@@ -23,36 +23,40 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS and run
-through `signoff run` in full.
+The design is **not signed off** yet. Both levels are rebuilt from committed
+files and run through `signoff run` in full with `--record`.
 
-* `channel`: SIGNOFF OPEN in run 14 (commit 5ec0204, filled GDS), 27 checks
-  passed and only its size open against the old ceiling of 9,000 cells; under
-  the specification's present ceiling of 20,000 the size check passes
-  (10,952 synthesized cells).
-* `raindrop`: SIGNOFF FAIL in its first full run (run 13), whose scripts
-  differ in two fixes from commit 5ec0204 and whose GDS had no seal ring or
-  fill. The misses are listed by class in `runs/raindrop-first-pass.rst` and
-  with their figures in `signoff/pending`. The committed top flow has not yet
-  been run through detailed routing.
+* `channel`: **SIGNOFF PASS**, 28 checks (run 16, commit 006a72c, filled GDS).
+* `raindrop`: SIGNOFF FAIL in run 17 (commit 79dd782) on one slew pin at a
+  loop SRAM data input (0.633 ns against 0.595, `signoff/pending`) and a
+  crossing entry for the new `scan_in` path into the channels, which is
+  added and passes on that netlist. Setup, hold in both modes, clocks,
+  equivalence, the rtl check, gate-level runs, DRC, LVS, levels and record
+  pass. The ECO stage now buffers such a slew miss; the run on it (run 18)
+  is the next one. The run-13 misses, their causes and fixes are in
+  `runs/raindrop-closure.rst`.
+* `raindrop:routing` stays open as a tool row: sign-off counts the 28 signal
+  pad nets on TopMetal2, where the chip ports stand on the kit's bond pads,
+  while the final database has no routed signal wire above Metal5 (own check
+  `make signal-layers`).
 
 | item | state | where |
 |---|---|---|
 | specification, interface, arithmetic, review table | written | `doc/` |
-| RTL of every unit at full size, `NUM_CHANNELS` = 6 | frozen at 9643c5a | `rtl/` |
-| reference model and top-level bench, 12 runs | all pass; 19.0 s together in sign-off's build, within the 40 s budget | `tb/` |
-| gate-level runs from random starts | channel: 24 of 24 (run 14); top: 20 of 24 in run 13, whose bench predates the FIFO tests' fix | top open |
-| mutants | 29 of 30 caught (needs 26), 19 of 20 in control logic; CI on commit 6dbae2a passes bench, coverage and mutants | `make mutants` |
-| coverage | lines 99.7%, branches 99.2% at the top; 100% and 99.5% in the channel | CI |
-| channel: tree, routing, ECO, fill, GDS, views | done; setup +0.445 ns, hold +0.070 ns, DRC, LVS, antenna, IR clean | runs 11 to 14 |
+| RTL of every unit at full size, `NUM_CHANNELS` = 6 | frozen at 9643c5a, three changes since (below) | `rtl/` |
+| reference model and top-level bench, 17 runs at the top | all pass (run 17) | `tb/` |
+| gate-level runs from random starts | channel 24 of 24 (run 16); top 24 of 24 (run 17) | sign-off |
+| mutants | pass at both levels (runs 16 and 17); CI runs them | `make mutants` |
+| coverage | passes at both levels (runs 16 and 17) | CI |
+| channel: tree, routing, ECO, fill, GDS, views | setup +0.445 ns, hold +0.070 ns; DRC, LVS, antenna, IR pass | run 16 |
 | channel size | 10,952 synthesized cells against 20,000 | passes |
-| top: scan, trees, routing, ECO, GDS | routed, 0 DRC markers in the router; setup -1.137 ns, hold -1.973 ns (shift mode) | run 13, open |
-| top: seal ring and fill | built on run 13's database; LVS passes, DRC leaves M2Fil.h and M3Fil.h in one window each (run 15) | `runs/raindrop-first-pass.rst` |
-| scan shift simulation | passes: channel 1,737 flops; top 4 chains of 3,654 to 3,655 | `make scan-shift` |
-| flat timing | fails on run 13: setup -1.137 ns, hold -0.076 ns (func), -1.973 ns (shift) | open, `signoff/pending` |
-| smp_clk insertion and skew | passes at every corner | `make smp-clock` |
-| starting utilization | passes, 51.95% | `make utilization` |
-| DC electromigration | passes: channel 11.6%, top 24.1% of the limit | `make electromigration` |
+| top: scan, trees, routing, ECO, seal ring, fill | setup +0.048 ns, hold +0.066 ns; DRC and LVS pass | run 17 |
+| scan shift simulation | passes: channel 1,737 flops; top 4 chains of 3,684 to 3,686 | `make scan-shift`, run 17 |
+| flat timing | passes: func setup +0.048 ns, hold +0.064 ns; shift hold +0.064 ns | `make flat-timing`, run 17 |
+| smp_clk insertion and skew | passes: 1.095 to 1.253 ns, skew 0.158 ns (slow) | `make smp-clock`, run 17 |
+| starting utilization | passes, 52.18% of the frozen core | `make utilization` |
+| DC electromigration | passes: channel 11.6%, top 40.5% of the limit | `make electromigration`, runs 16 and 17 |
+| signal layers | passes: no routed signal wire above Metal5 at either level | `make signal-layers`, run 17 |
 | hand-off views | `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, bonding list) | `doc/integration.rst` |
 
 ## RTL freeze
@@ -71,25 +75,27 @@ specification, and the floorplan script keeps it for later changes.
 
 ## Targets and measured results
 
-Channel figures are sign-off's from run 14, top figures sign-off's or the own
-checks' from run 13 (`runs/index.rst`). All are at the specification's
+Channel figures are sign-off's from run 16, top figures sign-off's or the own
+checks' from run 17 (`runs/index.rst`). All are at the specification's
 uncertainties with 5% derates and extracted parasitics.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top -1.137 ns on 10 host read-mux endpoints (slow corner) | channel met; top open |
-| hold, slow and fast corners | no violation | channel +0.070 ns; top: strobe output -0.076 ns (fast), shift mode -1.973 ns (slow) | channel met; top open |
+| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.048 ns (slow corner) | met |
+| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.066 ns in both modes | met |
+| strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.28 ns, hold +1.357 / +0.620 / +0.255 ns (slow, typ, fast) | met |
 | sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | bench passes |
 | FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
 | tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
-| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.078 to 1.217 ns, skew 0.138 ns (slow); 0.457 to 0.525 ns, 0.068 ns (fast) | met |
-| starting utilization | 52%, square core | 51.95%, core 1,866.24 x 1,867.32 um, from the frozen netlists | met |
-| die | core-limited with seal ring and fill | 2,578 um square; the pad ring alone needs 1,760 um | built; 2 density windows open (run 15) |
-| signal layers | Metal1 to Metal5 | channel Metal2 to Metal5; top: 28 pad nets on TopMetal2 | top open |
+| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.095 to 1.253 ns, skew 0.158 ns (slow); 0.468 to 0.532 ns (fast) | met |
+| starting utilization | 52%, square core | 52.18%, core 1,866.24 x 1,867.32 um (frozen outline) | met |
+| die | core-limited with seal ring and fill | 2,578 um square, 6,646,084 um2 against 6,646,100; sealed and filled, DRC passes | met |
+| signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only; ports on the bond pads' TopMetal2 | tool row open |
+| slew, capacitance, fanout | Liberty limits | top: 1 slew pin 0.633 ns against 0.595 | open, run 18 |
 | static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
-| DC electromigration | technology limits | 11.6% (channel), 24.1% (top) of the limit | met |
-| cells | about 31,000 (ceilings 20,000 a channel, 44,000 top) | 22,008 top + 6 x 10,144 channel (first synthesis) | within the ceilings, `runs/sizing.rst` |
-| die area | 6,646,100 um2 at most | 2,578 um square, 6,646,084 um2 | met |
+| DC electromigration | technology limits | 11.6% (channel), 40.5% (top) of the limit | met |
+| power, workload | none set | 117.7 mW: top 50.0 mW and six channels of 11.3 mW (typical corner) | measured |
+| cells | about 31,000 (ceilings 20,000 a channel, 44,000 top) | 26,001 top + 6 x 10,952 channel (synthesized) | within the ceilings |
 
 ## Use
 
