@@ -496,6 +496,8 @@ check:
     EM PASS: worst 40.5% of the limit (VDD Metal1), VDD VSS
     LAYERS PASS: 0 signal nets with wires above Metal5
 
-The top's current density rose from 24.1% (run 13) to 40.5% of the limit
-because sign-off's current files now carry the channels' power beside the
-top's (117.7 mW in all, against 49.3 mW for the top alone in run 13).
+The top's current density rose from 24.1% (run 13) to 40.5% of the limit.
+Sign-off's power figure rose in the same run from 49.3 mW to 117.7 mW, of
+which the top's own instances give 50.0 mW and the rest matches six
+channels of 11.3 mW; that the current files carry the channels' currents
+too is the likely cause, and was not traced further.
