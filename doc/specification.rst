@@ -265,7 +265,10 @@ The outlines of both levels are derived together from the areas of the
 frozen netlists with scan flip-flops, as the floorplan stages compute them.
 The starting utilization of 52% counts every standard cell, partitions
 included, and every SRAM against the core, which is square to the row and
-site grid.
+site grid. The outline is kept for every later change, so an RTL change
+after the freeze moves the starting utilization instead; the three changes
+listed in the README bring the top's standard cells to 448,868 um2 and the
+chip to 52.18%.
 
 ============================================ ===================
 figure                                       value

@@ -105,7 +105,7 @@ uncertainties with 5% derates and extracted parasitics.
     make bonding       # bonding list of the 56 pads, build/raindrop/bonding.csv
     make final-channel fill-channel views-channel   # routed, filled channel and its views
     make final-raindrop fill-raindrop               # routed top, seal ring and fill
-    make own-checks    # scan shift, flat timing, smp_clk tree, utilization, current density
+    make own-checks    # scan shift, flat timing, smp_clk tree, utilization, current density, signal layers
     make handoff       # hand-off views of both levels in build/handoff/
     make signoff       # every level to GDS, sign-off runs, own checks and hand-off (hours)
 
