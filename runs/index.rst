@@ -28,6 +28,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 15  5ec0204  raindrop   drc, lvs (--only)   --       --        --        --       2     run 13 sealed and filled; LVS passes
 16  006a72c  channel    sign-off PASS       +0.445   0.000     +0.070    0        0     run 14 with Metal2 and Metal3 fill raised
 17  79dd782  raindrop   sign-off FAIL       +0.048   0.000     +0.066    0        0     544,915 cells; 1 slew pin, 1 crossing entry
+18  cb0eac6  raindrop   sign-off, tool row  +0.048   0.000     +0.054    0        0     ECO on run 17; all but the tool row pass
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:

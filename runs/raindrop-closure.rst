@@ -196,3 +196,23 @@ size, driving a 470 um wire into the loop SRAM's data pin; repair_design
 found it on the routed chip and could not mend it. The ECO stage now puts a
 buffer beside such a driver, and run 18 is that ECO on run 17's routed
 database.
+
+Run 18
+------
+
+The ECO stage with the slew buffer, on run 17's routed database, then final,
+seal ring, fill and a full sign-off run with ``--record``:
+
+::
+
+    eco: u_core.u_track_engine.memory_din[31] buffered beside _24083_
+    eco: 11 cells changed, 22 nets rerouted
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row raindrop:electrical: remove the row
+    OPEN  routing      5 of 6 items passed (top_layer, the tool row)
+    SIGNOFF FAIL raindrop (not signed off): 28 passed; failed: electrical; open: routing
+    figures: setup_slack_ns=0.047737 hold_slack_ns=0.05371 power_mw=117.74
+
+With the electrical row removed, the only item left is the tool row of
+``top_layer``, so the top is not signed off (SIGNOFF OPEN at best) while
+that row stands.

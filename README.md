@@ -27,13 +27,10 @@ The design is **not signed off** yet. Both levels are rebuilt from committed
 files and run through `signoff run` in full with `--record`.
 
 * `channel`: **SIGNOFF PASS**, 28 checks (run 16, commit 006a72c, filled GDS).
-* `raindrop`: SIGNOFF FAIL in run 17 (commit 79dd782) on one slew pin at a
-  loop SRAM data input (0.633 ns against 0.595, `signoff/pending`) and a
-  crossing entry for the new `scan_in` path into the channels, which is
-  added and passes on that netlist. Setup, hold in both modes, clocks,
-  equivalence, the rtl check, gate-level runs, DRC, LVS, levels and record
-  pass. The ECO stage now buffers such a slew miss; the run on it (run 18)
-  is the next one. The run-13 misses, their causes and fixes are in
+* `raindrop`: run 18 (commit cb0eac6, the ECO's slew buffer on run 17's
+  routed database) passed 28 checks; its only failure was the electrical
+  row of `signoff/pending`, now removed, so every check passes except the
+  tool row below. The run-13 misses, their causes and fixes are in
   `runs/raindrop-closure.rst`.
 * `raindrop:routing` stays open as a tool row: sign-off counts the 28 signal
   pad nets on TopMetal2, where the chip ports stand on the kit's bond pads,
@@ -82,7 +79,7 @@ uncertainties with 5% derates and extracted parasitics.
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.048 ns (slow corner) | met |
-| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.066 ns in both modes | met |
+| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.054 ns in both modes (run 18) | met |
 | strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.28 ns, hold +1.357 / +0.620 / +0.255 ns (slow, typ, fast) | met |
 | sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | bench passes |
 | FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
@@ -91,7 +88,7 @@ uncertainties with 5% derates and extracted parasitics.
 | starting utilization | 52%, square core | 52.18%, core 1,866.24 x 1,867.32 um (frozen outline) | met |
 | die | core-limited with seal ring and fill | 2,578 um square, 6,646,084 um2 against 6,646,100; sealed and filled, DRC passes | met |
 | signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only; ports on the bond pads' TopMetal2 | tool row open |
-| slew, capacitance, fanout | Liberty limits | top: 1 slew pin 0.633 ns against 0.595 | open, run 18 |
+| slew, capacitance, fanout | Liberty limits | both levels within the limits (runs 16 and 18) | met |
 | static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
 | DC electromigration | technology limits | 11.6% (channel), 40.5% (top) of the limit | met |
 | power, workload | none set | 117.7 mW: top 50.0 mW and six channels of 11.3 mW (typical corner) | measured |
