@@ -195,8 +195,16 @@ offset   name               type reset    fields
 0x120    ``EPOCH_COUNT``    RO   0        ``[15:0]`` epoch marks seen since the channel left reset
 0x140+2k ``DUMP_LO[k]``     RO   0        dump word k ``[31:0]``; loads the dump shadow
 0x141+2k ``DUMP_HI[k]``     RO   0        dump shadow: ``[47:32]`` of the last ``DUMP_LO`` read, in ``[15:0]``
-0x180    reserved                         read 0; kept free for later registers
+0x180    ``B1_SEC_CODE``    RW   0        ECO revision: ``[24:0]`` band-1 secondary code, chip i in bit i
+0x181    ``B1_SEC_LEN``     RW   0        ECO revision: ``[4:0]`` band-1 secondary code length minus 1, 0 to 24
+0x182    ``B1_SET_SEC``     RW   0        ECO revision: ``[4:0]`` band-1 secondary index loaded with B1_SET_CHIP
+0x183    reserved                         read 0; kept free for later registers
 ======== ================== ==== ======== ==================================================================
+
+In the frozen chip, offsets 0x180 to 0x182 are reserved like the rest of
+0x180 to 0x1FF: they read 0 and ignore writes. The three registers marked
+ECO revision exist only in the chip built with the late change (E1C pilot
+tracking, see the section E1C secondary code below).
 
 Dump words (k = 0 to 8), latched at each epoch mark (see :doc:`processing`):
 
@@ -266,6 +274,53 @@ fixed in each case.
 * **Host ``MODEL`` write against the second mark.** The value latched at
   the epoch mark is used; a write that lands in the same cycle may be taken
   either side. The host writes ``MODEL`` away from the second mark.
+
+E1C secondary code (ECO revision)
+---------------------------------
+
+This section holds only for the chip built with the late change. The replica
+that it gives is defined in :doc:`processing` (section Correlators, Code);
+here are the registers and the outcome wherever requests meet.
+
+**Registers.** ``B1_SEC_CODE``, ``B1_SEC_LEN`` and ``B1_SET_SEC`` reset to 0
+with every other channel register: at ``rst_n``, ``CTRL.CORE_RESET`` and the
+channel's ``CHAN_RESET`` bit, each on its own, and the band-1 secondary index
+s resets to 0 with them. A write to ``B1_SEC_LEN`` of a value above 24 stores
+24, and the register reads back what it stores. ``B1_SEC_CODE`` and
+``B1_SET_SEC`` read back as written. Fields not listed read 0. An access in
+the first frame after a reset bit is cleared is carried out, as for every
+channel register. With ``B1_SEC_CODE`` = 0 the band-1 replica is the frozen
+chip's, whatever the length and the index.
+
+**Channel cycle.** A host write reaches a channel's registers in one
+``core_clk`` cycle, its write cycle t; the register holds the new value from
+cycle t+1. The chip that enters the replica window by an advance in cycle c
+takes its secondary chip from the registers as they stand in cycle c-1.
+
+* **A write while the correlator runs.** A ``B1_SEC_CODE`` or ``B1_SEC_LEN``
+  write in cycle t acts on every chip that enters the window by an advance
+  in cycle t+2 or later. A chip already in the window keeps its value. A
+  ``B1_SET_SEC`` write acts only at the next arm.
+* **A write in the cycle of a primary wrap.** The index steps as chip 0
+  enters (see :doc:`processing`) with the length as it stands in the cycle
+  before the advance; a ``B1_SEC_LEN`` write in that cycle acts from the
+  next chip on, and so at the next wrap.
+* **A length shortened below the running index.** The index is never set
+  past the length by the host, and a step from an index at or above
+  ``B1_SEC_LEN`` gives 0, so the running index returns to 0 at the next
+  wrap and never reaches a bit above 24.
+* **``B1_SET_SEC`` above ``B1_SEC_LEN``.** The arm loads index 0.
+* **An arm at the last primary chip.** With ``B1_SET_CHIP`` equal to
+  ``B1_CODE_LEN``, the two chips that the arm puts in the window lie either
+  side of a wrap: the first takes index s0 (``B1_SET_SEC``, or 0 as above)
+  and the second, chip 0, takes the next index after s0. Both indices are
+  formed from the registers as they stand in the cycle of the arm.
+* **A host write to the code SRAM** changes no chip already in the window,
+  as in the frozen chip; the secondary chip is applied as a chip enters.
+
+To move a channel to a new satellite, the host clears its ``TRACK_EN`` bits,
+writes ``B1_SEC_CODE``, ``B1_SEC_LEN`` and ``B1_SET_SEC`` with the primary
+code setup, and then sets ``B1_ARM``.
 
 Interrupt
 ---------

@@ -72,6 +72,40 @@ to chip 0 and returns to 0 after ``B2_SEC_LEN``. The band-1 product chip is
 the code bit alone. A chip entering the window carries its own secondary
 bit, so the early chip just past a wrap already uses the next one.
 
+**Band-1 secondary code (ECO revision).** The chip built with the late
+change gives band 1 a secondary index s1 (5 bits) and makes its product chip
+the code bit XOR bit s1 of ``B1_SEC_CODE`` (bits above 24 read 0). s1 is the
+index of the window's leading chip w[1]. With L = ``B1_SEC_LEN``, one step of
+the index is step(s) = 0 when s >= L, else s + 1. When chip 0 enters the
+window by an advance, it takes step(s1) and s1 := step(s1); any other chip
+takes s1. At an arm, s0 = ``B1_SET_SEC`` when that is at most L, else 0; w[0]
+and w[-1] take s0, and w[1] takes step(s0) when ``B1_SET_CHIP`` equals
+``B1_CODE_LEN`` (chip c+1 is then chip 0), else s0; s1 := the index of
+w[1]. The subcarrier of ``BOC_EN`` is applied after the secondary chip, to
+the product chips of the window. The registers that an entering chip uses
+are those of the cycle before its advance (see the section E1C secondary
+code of :doc:`interface`), and an arm uses those of its own cycle. With
+``B1_SEC_CODE`` = 0 the product chip is the code bit, as in the frozen chip.
+
+Early, prompt and late at a primary boundary, given as (chip, secondary
+index) with L_p = ``B1_CODE_LEN``, h = phi[31], c the prompt chip, and s the
+index of chip L_p; chip 0 enters the window by the advance to c = L_p and
+takes s' = step(s):
+
+========== === ==================== ==================== ====================
+c          h   early                prompt               late
+========== === ==================== ==================== ====================
+L_p        0   (L_p, s)             (L_p, s)             (L_p - 1, s)
+L_p        1   (0, s')              (L_p, s)             (L_p, s)
+0          0   (0, s')              (0, s')              (L_p, s)
+0          1   (1, s')              (0, s')              (0, s')
+========== === ==================== ==================== ====================
+
+A secondary boundary is the primary boundary at which s >= L, so that s' =
+0. Each chip's value is its code bit XOR bit s of ``B1_SEC_CODE``; with
+``BOC_EN`` set, the prompt chip is further XORed with h and the early and
+late chips with NOT h.
+
 GPS L5 I5 is set with register A = XA (feedback taps ``0x1B00``, output tap
 ``0x1000``, init ``0x1FFF``, ``B2_A_LEN`` = 8189) and register B = XB (feedback
 taps ``0x18ED``, output tap ``0x1000``, init the satellite's XB state).
@@ -92,7 +126,9 @@ and late chips with NOT h.
    x := 0; w[0] and w[1] := the product chips of c and c+1 (modulo the code
    length), w[-1] := w[0]. Band 2 also loads A := ``B2_SET_A``,
    B := ``B2_SET_B``, s := ``B2_SET_SEC``, and a := c when c is at most
-   ``B2_A_LEN``, else c - ``B2_A_LEN`` - 1. The ARM bit clears.
+   ``B2_A_LEN``, else c - ``B2_A_LEN`` - 1. In the ECO revision band 1
+   forms the secondary indices of its window chips as given under Code
+   above. The ARM bit clears.
 2. If the sample carries the epoch mark: dump words 0 to 3 := AP and AD;
    AP := 0 and AD := 0; dump words 4 to 7 := the phases {x, phi[31:16]}
    (band 2: {x, phi[31:17]}) and {kappa, theta[31:16]}; dump word 8 :=
