@@ -5,20 +5,25 @@ include flow/flow.mk
 -include flow/raindrop.mk
 include flow/checks.mk
 include flow/finish.mk
+include flow/eco.mk
 
-.PHONY: test ci bench mutants xprop early floorplan-check place signoff-check signoff
+.PHONY: test ci bench mutants revision-mutants xprop early floorplan-check place signoff-check signoff
 
 # continuous integration
 test:
 	bash tests/run_ci.sh
 
-ci: mutants xprop ci-channel early floorplan-check
+ci: mutants revision-mutants xprop ci-channel early floorplan-check
 
 bench:
 	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench --out build/signoff/ci-bench
 
 mutants:
 	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-mutants
+
+# the revision's bench, coverage and mutants on its patched rtl
+revision-mutants: revision-sources
+	$(SIGNOFF) run signoff/raindrop_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-revision-mutants
 
 xprop:
 	bash tests/xprop/run.sh
@@ -34,8 +39,9 @@ floorplan-check: place-channel place-raindrop
 place: place-channel place-raindrop
 
 # every level from a clean checkout to gds, its sign-off run, the project's own checks and
-# the hand-off views. the channel is signed off first, since the top's levels check reads its
-# run. a failing run does not stop the hand-off of the best database, but fails the target
+# the hand-off views, then the same for the E1C pilot revision. the channel is signed off
+# first, since the top's levels check reads its run. a failing run does not stop the hand-off
+# of the best database, but fails the target
 signoff:
 	$(MAKE) final-channel fill-channel views-channel image-channel
 	@status=0; \
@@ -44,4 +50,9 @@ signoff:
 	$(SIGNOFF) run signoff/raindrop.toml -j 8 --record --out build/signoff/raindrop || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco || exit 1; \
+	$(SIGNOFF) run signoff/channel_eco.toml -j 8 --record --out build/signoff/channel_eco || status=1; \
+	$(SIGNOFF) run signoff/raindrop_eco.toml -j 8 --record --out build/signoff/raindrop_eco || status=1; \
+	$(MAKE) revision-own-checks || status=1; \
+	$(MAKE) revision-handoff || status=1; \
 	exit $$status

@@ -5,7 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows R1 to R10 come from that review and
-rows S1 to S5 from a second review of the plan. No requirement was eased to
+rows S1 to S5 from a second review of the plan. Rows E1 to E5 come from a
+review of the plan of the late change (E1C pilot tracking), and rows F1 to
+F15 from a review of the changed plan of that ECO, which departs from the
+first in the register that feeds the window, in the registered secondary
+chips of an arm and in how the added logic enters the frozen database. No requirement was eased to
 close a finding.
 
 Severity is high where the fault breaks a function or a target in normal
@@ -90,8 +94,9 @@ the scan shift simulation or global routing stay open.
      - medium
      - The register is bypassed to ``rst_n`` in test mode, like the reset
        synchronizers.
-     - scan shift simulation (not yet built)
-     - open
+     - scan shift simulation (``make scan-channel``, ``make scan-raindrop``),
+       no reset pin leaves 1 during shift and capture (run 17)
+     - passes
    * - R8
      - A 420 um spine with the two 64x64 SRAMs stacked left 291 um between
        them, against about 267 um for the engines. Each interface band got
@@ -100,19 +105,20 @@ the scan shift simulation or global routing stay open.
      - The SRAMs are offset along the spine, each against one interface
        band with its engine beside it, and both bands run the full length.
        With the synthesized areas the spine is 593 um and the top places
-       legally (record Floorplan derivation in runs/); global routing is
-       not run yet.
-     - placement and global-route records in runs/
-     - open
+       legally (record Floorplan derivation in runs/).
+     - the routed top of runs 13 and 17: global routing without overflow,
+       detailed routing without violations
+     - passes
    * - R9
      - A channel of 330 x 520 um started at 64% and would reach 71 to 74%
        after the clock tree and repair.
      - medium
      - Both outlines are derived together from the first synthesis. The
        channel is 590.40 x 635.04 um, starts at 58.4% and is 61.2% after
-       placement; the clock tree and global routing are not run yet.
-     - placement and global-route records in runs/
-     - open
+       placement.
+     - the routed channel of runs 9 to 16: no overflow, no routing
+       violation, sign-off passes (run 16)
+     - passes
    * - R10
      - The read side takes exactly 70 Mwords/s, so a rate error of 1 ppm
        overflows or empties the FIFO in about 0.1 s. Periods of 2 x 7.142
@@ -160,8 +166,8 @@ the scan shift simulation or global routing stay open.
      - medium
      - Test mode is latched from ``scan_en`` while ``rst_n`` is low and drives
        every reset bypass. No pad is added.
-     - scan shift simulation (not yet built)
-     - open
+     - scan shift simulation, whose capture cycle lowers ``scan_en`` (run 17)
+     - passes
 
 The workload run also measures the specification's throughput limits, no
 FIFO overflow and a sample rate of at least 99.9%.

@@ -285,26 +285,30 @@ here are the registers and the outcome wherever requests meet.
 **Registers.** ``B1_SEC_CODE``, ``B1_SEC_LEN`` and ``B1_SET_SEC`` reset to 0
 with every other channel register: at ``rst_n``, ``CTRL.CORE_RESET`` and the
 channel's ``CHAN_RESET`` bit, each on its own, and the band-1 secondary index
-s resets to 0 with them. A write to ``B1_SEC_LEN`` of a value above 24 stores
-24, and the register reads back what it stores. ``B1_SEC_CODE`` and
+s resets to 0 with them. A write to ``B1_SEC_LEN`` whose bits [4:0] hold a value above 24 stores
+24, and the register reads back what it stores; the other write bits are
+ignored. ``B1_SEC_CODE`` and
 ``B1_SET_SEC`` read back as written. Fields not listed read 0. An access in
 the first frame after a reset bit is cleared is carried out, as for every
 channel register. With ``B1_SEC_CODE`` = 0 the band-1 replica is the frozen
 chip's, whatever the length and the index.
 
-**Channel cycle.** A host write reaches a channel's registers in one
-``core_clk`` cycle, its write cycle t; the register holds the new value from
-cycle t+1. The chip that enters the replica window by an advance in cycle c
-takes its secondary chip from the registers as they stand in cycle c-1.
+**Channel cycle.** Cycles here count at the channel's partition pins, as in
+the channel port timing in :doc:`specification`: a host write on the pins in
+cycle p is carried out in cycle p+1, and the register holds the new value
+from cycle p+2. A chip that enters the replica window by an advance in the
+update of the sample of cycle c takes its secondary chip and index from the
+registers as they stand in cycle c-1, and an arm in cycle a takes its
+secondary chips and indices from the registers as they stand in cycle a-1.
 
 * **A write while the correlator runs.** A ``B1_SEC_CODE`` or ``B1_SEC_LEN``
-  write in cycle t acts on every chip that enters the window by an advance
-  in cycle t+2 or later. A chip already in the window keeps its value. A
+  write on the pins in cycle p acts on every chip that enters the window by
+  an advance in cycle p+3 or later. A chip already in the window keeps its value. A
   ``B1_SET_SEC`` write acts only at the next arm.
 * **A write in the cycle of a primary wrap.** The index steps as chip 0
   enters (see :doc:`processing`) with the length as it stands in the cycle
-  before the advance; a ``B1_SEC_LEN`` write in that cycle acts from the
-  next chip on, and so at the next wrap.
+  before the advance; a ``B1_SEC_LEN`` write whose register changes in that
+  cycle acts from the next chip on, and so at the next wrap.
 * **A length shortened below the running index.** The index is never set
   past the length by the host, and a step from an index at or above
   ``B1_SEC_LEN`` gives 0, so the running index returns to 0 at the next
@@ -313,8 +317,11 @@ takes its secondary chip from the registers as they stand in cycle c-1.
 * **An arm at the last primary chip.** With ``B1_SET_CHIP`` equal to
   ``B1_CODE_LEN``, the two chips that the arm puts in the window lie either
   side of a wrap: the first takes index s0 (``B1_SET_SEC``, or 0 as above)
-  and the second, chip 0, takes the next index after s0. Both indices are
-  formed from the registers as they stand in the cycle of the arm.
+  and the second, chip 0, takes the next index after s0.
+* **A write just before an arm.** A write of ``B1_SEC_CODE``,
+  ``B1_SEC_LEN`` or ``B1_SET_SEC`` on the pins in cycle p acts on an arm in
+  cycle p+3 or later. ``B1_CODE_LEN`` and ``B1_SET_CHIP`` delay
+  the arm as in the frozen chip, until their chips are fetched again.
 * **A host write to the code SRAM** changes no chip already in the window,
   as in the frozen chip; the secondary chip is applied as a chip enters.
 

@@ -83,8 +83,8 @@ and w[-1] take s0, and w[1] takes step(s0) when ``B1_SET_CHIP`` equals
 ``B1_CODE_LEN`` (chip c+1 is then chip 0), else s0; s1 := the index of
 w[1]. The subcarrier of ``BOC_EN`` is applied after the secondary chip, to
 the product chips of the window. The registers that an entering chip uses
-are those of the cycle before its advance (see the section E1C secondary
-code of :doc:`interface`), and an arm uses those of its own cycle. With
+are those of the cycle before its advance, and an arm uses those of the
+cycle before the arm (see the section E1C secondary code of :doc:`interface`). With
 ``B1_SEC_CODE`` = 0 the product chip is the code bit, as in the frozen chip.
 
 Early, prompt and late at a primary boundary, given as (chip, secondary

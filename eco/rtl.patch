@@ -1,6 +1,6 @@
 # deliberate ECO revision (E1C pilot): band-1 secondary code, applied by make to a copy of rtl/
 diff --git a/rtl/band1_code.sv b/rtl/band1_code.sv
-index f801e90..1ddc4dc 100644
+index f801e90..0a82805 100644
 --- a/rtl/band1_code.sv
 +++ b/rtl/band1_code.sv
 @@ -9,6 +9,9 @@ module band1_code (
@@ -13,7 +13,7 @@ index f801e90..1ddc4dc 100644
      output logic        arm_ready,
      output logic        fetch_request,
      output logic [7:0]  fetch_address,
-@@ -46,11 +49,30 @@ module band1_code (
+@@ -46,11 +49,33 @@ module band1_code (
      logic        chip_minus;
      logic        chip_zero;
      logic        chip_plus;
@@ -25,6 +25,9 @@ index f801e90..1ddc4dc 100644
 +    logic [4:0]  ahead_index;
 +    logic        arm_chip_set_product;
 +    logic        arm_chip_next_product;
++    logic [4:0]  eco_arm_index_next;
++    logic        eco_arm_set_chip;
++    logic        eco_arm_next_chip;
  
      function automatic logic [11:0] next_chip(input logic [11:0] chip, input logic [11:0] last);
          next_chip = (chip == last) ? 12'd0 : chip + 12'd1;
@@ -44,28 +47,34 @@ index f801e90..1ddc4dc 100644
      // chip indices
      assign set_next = next_chip(set_chip, code_len);
      assign set_after_next = next_chip(set_next, code_len);
-@@ -121,10 +143,41 @@ module band1_code (
+@@ -121,10 +146,47 @@ module band1_code (
          end
      end
  
 +    // secondary code
 +    // eco_sec_index belongs to the window's leading chip; chip 0 entering the window takes the next index.
-+    // the index and secondary chip of the chip that enters next are registered every cycle, so an
-+    // entering chip takes the registers of the cycle before its advance; advances are at least four
-+    // samples apart
++    // the secondary chips of the arm and of the chip that enters next are registered every cycle from the
++    // registers, so that an arm or an entering chip takes the registers of the cycle before it and the
++    // arm pulse sees no new logic; advances are at least four samples apart, also after an arm
 +    assign arm_index = (set_sec > sec_len) ? 5'd0 : set_sec;
 +    assign arm_index_next = (set_chip == code_len) ? sec_step(arm_index, sec_len) : arm_index;
 +    assign ahead_index = (ahead_chip == 12'd0) ? sec_step(eco_sec_index, sec_len) : eco_sec_index;
-+    assign arm_chip_set_product = arm_chip_set ^ sec_chip(sec_code, arm_index);
-+    assign arm_chip_next_product = arm_chip_next ^ sec_chip(sec_code, arm_index_next);
++    assign arm_chip_set_product = arm_chip_set ^ eco_arm_set_chip;
++    assign arm_chip_next_product = arm_chip_next ^ eco_arm_next_chip;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            eco_ahead_index <= 5'd0;
 +            eco_sec_chip <= 1'b0;
++            eco_arm_index_next <= 5'd0;
++            eco_arm_set_chip <= 1'b0;
++            eco_arm_next_chip <= 1'b0;
 +        end else begin
 +            eco_ahead_index <= ahead_index;
 +            eco_sec_chip <= sec_chip(sec_code, ahead_index);
++            eco_arm_index_next <= arm_index_next;
++            eco_arm_set_chip <= sec_chip(sec_code, arm_index);
++            eco_arm_next_chip <= sec_chip(sec_code, arm_index_next);
 +        end
 +    end
 +
@@ -73,7 +82,7 @@ index f801e90..1ddc4dc 100644
 +        if (!rst_n) begin
 +            eco_sec_index <= 5'd0;
 +        end else if (arm) begin
-+            eco_sec_index <= arm_index_next;
++            eco_sec_index <= eco_arm_index_next;
 +        end else if (advance) begin
 +            eco_sec_index <= eco_ahead_index;
 +        end
@@ -89,7 +98,7 @@ index f801e90..1ddc4dc 100644
  
      assign prompt = chip_zero ^ (boc_en & half);
      assign early = (half ? chip_plus : chip_zero) ^ (boc_en & ~half);
-@@ -138,14 +191,14 @@ module band1_code (
+@@ -138,14 +200,14 @@ module band1_code (
              window_plus <= 1'b0;
          end else if (arm) begin
              ahead_chip <= set_after_next;
@@ -109,16 +118,16 @@ index f801e90..1ddc4dc 100644
      end
  
 diff --git a/rtl/channel.sv b/rtl/channel.sv
-index 53631cc..6d8a08f 100644
+index 53631cc..8de6cd4 100644
 --- a/rtl/channel.sv
 +++ b/rtl/channel.sv
 @@ -45,6 +45,9 @@ module channel (
      logic [31:0]      b1_carrier_word;
      logic [31:0]      b1_code_word;
      logic [11:0]      b1_set_chip;
-+    logic [24:0]      b1_sec_code;
-+    logic [4:0]       b1_sec_len;
-+    logic [4:0]       b1_set_sec;
++    logic [24:0]      eco_b1_sec_code;
++    logic [4:0]       eco_b1_sec_len;
++    logic [4:0]       eco_b1_set_sec;
      logic             b1_setup_write;
      logic [31:0]      b2_carrier_word;
      logic [31:0]      b2_code_word;
@@ -126,9 +135,9 @@ index 53631cc..6d8a08f 100644
          .setup_write      (b1_setup_write | (host_access & cfg_we_q)),
          .code_len         (b1_code_len),
          .set_chip         (b1_set_chip),
-+        .sec_code         (b1_sec_code),
-+        .sec_len          (b1_sec_len),
-+        .set_sec          (b1_set_sec),
++        .sec_code         (eco_b1_sec_code),
++        .sec_len          (eco_b1_sec_len),
++        .set_sec          (eco_b1_set_sec),
          .arm_ready        (b1_arm_ready),
          .fetch_request    (fetch_request),
          .fetch_address    (fetch_address),
@@ -136,9 +145,9 @@ index 53631cc..6d8a08f 100644
          .b2_set_b          (b2_set_b),
          .b2_set_secondary  (b2_set_secondary),
          .b2_setup_write    (b2_setup_write),
-+        .b1_sec_code       (b1_sec_code),
-+        .b1_sec_len        (b1_sec_len),
-+        .b1_set_sec        (b1_set_sec),
++        .b1_sec_code       (eco_b1_sec_code),
++        .b1_sec_len        (eco_b1_sec_len),
++        .b1_set_sec        (eco_b1_set_sec),
          .model             (model)
      );
  

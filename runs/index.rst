@@ -29,6 +29,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 16  006a72c  channel    sign-off PASS       +0.445   0.000     +0.070    0        0     run 14 with Metal2 and Metal3 fill raised
 17  79dd782  raindrop   sign-off FAIL       +0.048   0.000     +0.066    0        0     544,915 cells; 1 slew pin, 1 crossing entry
 18  cb0eac6  raindrop   sign-off, tool row  +0.048   0.000     +0.054    0        0     ECO on run 17; all but the tool row pass
+19  0e7062a  both       make signoff, clean +0.048   0.000     +0.054    0        0     clean checkout, one make signoff; channel PASS, top open on the tool row only; own checks pass
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -41,4 +42,4 @@ Records:
   ``*`` marks scripts that differ from the commit, as the record says).
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
 * :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.
-* :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, and run 17.
+* :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19.

@@ -216,3 +216,28 @@ seal ring, fill and a full sign-off run with ``--record``:
 With the electrical row removed, the only item left is the tool row of
 ``top_layer``, so the top is not signed off (SIGNOFF OPEN at best) while
 that row stands.
+
+Run 19: one make signoff from a clean checkout
+----------------------------------------------
+
+Commit 0e7062a was cloned into an empty folder with an empty build folder,
+and ``make signoff`` was run once, from synthesis of both levels through the
+sign-off runs, the own checks and the hand-off views, at the flow's pinned
+thread counts. It took about three hours. Every database matched the working
+build bit for bit (the channel netlist and views, the top's synthesized
+netlist and routed database were compared), and ``--record`` left
+``runs/signoff.csv`` unchanged.
+
+=================== ============================================================
+item                result
+=================== ============================================================
+``channel``         SIGNOFF PASS, 27 checks (``lock`` not applicable: the clone
+                    has no lock folder beside it; run 16 passed it)
+``raindrop``        SIGNOFF OPEN, 28 checks pass; open: ``routing`` (tool row)
+flat timing         func slow setup +0.048, hold +0.054 (fast); shift passes
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns (slow)
+scan shift          channel 1,737 flops; top 4 chains of 3,684 to 3,686
+utilization, EM     52.18%; 11.6% and 40.5% of the limit
+signal layers       no signal wire above Metal5 at either level
+hand-off            every view and the bonding list built
+=================== ============================================================
