@@ -8,9 +8,8 @@ could show with a failing case. Rows R1 to R10 come from that review and
 rows S1 to S5 from a second review of the plan. Rows E1 to E5 come from a
 review of the plan of the late change (E1C pilot tracking), and rows F1 to
 F15 from a review of the changed plan of that ECO, which departs from the
-first in the register that feeds the window, in the registered secondary
-chips of an arm and in how the added logic enters the frozen database. No requirement was eased to
-close a finding.
+first in the register that feeds the window and in how the added logic
+enters the frozen database. No requirement was eased to close a finding.
 
 Severity is high where the fault breaks a function or a target in normal
 use, and medium where it appears only in a reset, error or test case, or
@@ -169,5 +168,180 @@ the scan shift simulation or global routing stay open.
      - scan shift simulation, whose capture cycle lowers ``scan_en`` (run 17)
      - passes
 
+
 The workload run also measures the specification's throughput limits, no
 FIFO overflow and a sample rate of at least 99.9%.
+
+
+Late change (E1C pilot tracking)
+--------------------------------
+
+Rows E1 to E5 were found in the first plan of the change, rows F1 to F15 in
+the changed plan. Their covering runs are those of the revision's sign-off
+configurations (``signoff/channel_eco.toml``, ``signoff/raindrop_eco.toml``)
+and its bench runs (``+test=eco_*``); the run numbers are those of
+``runs/index.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - An E1C replica without the BOC(1,1) subcarrier has no prompt peak,
+       and the code loop settles half a chip off.
+     - high
+     - None needed: ``BOC_EN`` applies the subcarrier after the secondary
+       chip.
+     - ``+test=eco_pilot``
+     - @E1@
+   * - E2
+     - A copied cone rebuilds the SRAM read path of the window and loses
+       its sizing.
+     - medium
+     - The added logic is its own netlist; one XOR enters the chip-select
+       output, which had 4.4 ns of slack, and no frozen cell is replaced.
+     - equivalence and timing of the revision
+     - @E2@
+   * - E3
+     - A pending index formed against an old length runs past bit 24.
+     - medium
+     - No pending copies; the index wraps to 0 at or above the length, and
+       a ``B1_SET_SEC`` above it loads 0.
+     - ``+test=eco_arm``, ``+test=eco_write``
+     - @E3@
+   * - E4
+     - Copied read-back cones replace frozen cells that a count of moved
+       cells leaves out.
+     - medium
+     - One term a bit at the read-data register's input; the goal counts
+       frozen cells moved, removed and resized.
+     - goal ``frozen_cells_changed``, ``+test=eco_registers``
+     - @E4@
+   * - E5
+     - New flip-flops find no site, no chain and no hold repair.
+     - medium
+     - Fillers are removed and inserted again, the flip-flops are scan
+       flip-flops stitched into the channel's chain, and hold is repaired on
+       the new paths.
+     - scan shift simulation, sign-off hold
+     - @E5@
+   * - F1
+     - The registered secondary chip and index are stale in the cycle after
+       an arm, so an advance then would take the old index.
+     - high
+     - None in the design: an arm sets the code phase to 0 and the code
+       word is below 2^30, so the first advance comes four samples later
+       (the proof is under Advance spacing in :doc:`processing`). A bench
+       assertion on the channel's advance was tried and left out, because
+       the bench may not reach inside the design.
+     - proof in :doc:`processing`; ``+test=eco_wrap`` at the fastest code
+       word
+     - @F1@
+   * - F2
+     - Moving every functional load of the arm chip registers also moves
+       their own enable loops, so a waiting register toggles.
+     - high
+     - Only the window gates of the arm chips take the products; the
+       script checks each anchor's driver and loads.
+     - equivalence of the revision
+     - @F2@
+   * - F3
+     - ``B1_SET_CHIP`` written while the arm waits differs from the
+       prefetched chip.
+     - medium
+     - None needed: a write of ``B1_SET_CHIP`` or ``B1_CODE_LEN`` restarts
+       the prefetch and delays the arm, as in the frozen chip.
+     - ``+test=eco_arm``
+     - @F3@
+   * - F4
+     - The arm path through the new index logic had no timing figure.
+     - medium
+     - It missed by 2.97 ns in the first edit; the arm's secondary chips
+       and index are now registered every cycle, and the specification
+       says that an arm takes the registers of the cycle before it.
+     - sign-off timing of the revision
+     - @F4@
+   * - F5
+     - The frozen netlist may have no net equal to the chip select.
+     - medium
+     - The net was found and the script checks it by its driver and its
+       single load, the window gate.
+     - equivalence of the revision
+     - @F5@
+   * - F6
+     - The budget lists added cells, not the frozen cells changed.
+     - medium
+     - The goal counts frozen cells moved, removed and resized against 5%
+       of 12,283 (614); fillers are not counted by sign-off.
+     - goal ``frozen_cells_changed``
+     - @F6@
+   * - F7
+     - Repair and antenna cells carry the tool's names, and repair may
+       resize frozen cells.
+     - medium
+     - Frozen cells and nets are held don't-touch and locked through
+       repair, routing and antenna repair; every new cell is renamed with
+       the ``eco_`` prefix.
+     - ``[frozen]`` of the revision
+     - @F7@
+   * - F8
+     - Chain growth was misstated, and shift-mode hold was not named.
+     - low
+     - Three chains pass through two channels each; lengths are stated in
+       the run record, and shift mode is signed off.
+     - scan shift simulation, shift-mode hold
+     - @F8@
+   * - F9
+     - Reset and scan-enable loads of the new flip-flops were not planned.
+     - low
+     - Each flip-flop joins the nearest branch of the channel reset and of
+       ``scan_en`` with fanout to spare.
+     - electrical and recovery checks, scan shift simulation
+     - @F9@
+   * - F10
+     - Top fill over the channel could clash with new routes.
+     - medium
+     - None needed: the top fills outside every channel, and the channel's
+       own fill is laid again on the revised channel.
+     - DRC and LVS of the revised chip
+     - @F10@
+   * - F11
+     - The outcome of wide ``B1_SEC_LEN`` writes was unclear.
+     - low
+     - The specification says that bits [4:0] are taken and a value above
+       24 stores 24.
+     - ``+test=eco_registers``
+     - @F11@
+   * - F12
+     - The wrap rule depends on the meaning of ``B1_CODE_LEN``.
+     - low
+     - None needed: ``B1_CODE_LEN`` is the last chip, as in the frozen
+       chip.
+     - ``+test=eco_arm``, ``+test=eco_wrap``
+     - @F12@
+   * - F13
+     - Added registers could fail to pair with the patched RTL's.
+     - low
+     - They take the patched RTL's register names.
+     - equivalence of the revision
+     - @F13@
+   * - F14
+     - New clock buffers one level down would clock the new flip-flops
+       late.
+     - low
+     - No clock buffer is added; the flip-flops join existing leaves.
+     - sign-off hold and clock checks
+     - @F14@
+   * - F15
+     - The plan named no tests.
+     - low
+     - The model and six bench runs were written from the specification by
+       an author other than the RTL's.
+     - ``+test=eco_*``
+     - @F15@

@@ -314,17 +314,43 @@ ECO flow
 --------
 
 The late change described in the section Late change provisions of
-:doc:`specification` is built as an ECO on the signed-off database. These
-items are frozen:
+:doc:`specification`, E1C pilot tracking, is built as an ECO on the frozen
+database. The frozen RTL, bench and flow scripts stay as they are, so that
+make rebuilds the frozen databases unchanged. ``make eco`` builds the
+revision from them:
 
-* the RTL and flow scripts of the signed-off design, so that make rebuilds
-  its database unchanged
-* the die and core outline, the pad ring and the bonding list
-* every macro placement and the clock roots of both levels
-* the channel's ports, outline and pin positions, and the top's layout
+1. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of ``rtl/``
+   and ``tb/`` in ``build/eco/tree/``, a tree whose other folders link to
+   the project's and whose ``build/`` holds the revision's databases. The
+   patched RTL is synthesized there with the frozen script, for
+   equivalence.
+2. The added logic alone (``eco/e1c_added_logic.sv``: the three registers,
+   the secondary index, the registered secondary chips of an arm and of the
+   chip that enters the window next, the decode and the read-back terms) is
+   synthesized for area.
+3. ``flow/scripts/e1c_edit.tcl`` reads the frozen routed channel, checks
+   each frozen net that it taps against its driver and loads, instantiates
+   the added cells with the ``eco_`` prefix and the patched RTL's register
+   names, and moves three kinds of frozen loads to the new nets: the window
+   input gate's chip-select input, the window gates of the two arm chips,
+   and the D pins of the read-data register's bits 0 to 24. Frozen nets
+   that would pass the fanout limit reach the new cells through one buffer.
+   The new cells are placed with every frozen cell locked, the new
+   flip-flops are scan flip-flops on leaves of the register clock tree,
+   branches of the channel reset and of ``scan_en`` that have fanout to
+   spare, and they are stitched into the channel's chain. Repair sizes and
+   buffers new cells and nets only, and the changed nets are routed again.
+4. ``flow/scripts/e1c_repair.tcl`` repairs the added logic once more with
+   the edited channel's extracted parasitics.
+5. The frozen final, extraction, fill, view and picture steps then run
+   unchanged in the revision's tree, and so do the top's final step,
+   stream, seal ring and fill with the revised channel. The top's routed
+   database is the frozen one.
 
-The ECO itself is a script run on the frozen database. Its RTL and test
-changes are patches in ``eco/`` that make applies to a copy of the sources.
-It has its own sign-off configuration with the same limits, a ``[frozen]``
-table and its own targets, and it hands over GDS, netlists and the bonding
-list as the frozen chip does.
+``signoff/channel_eco.toml`` and ``signoff/raindrop_eco.toml`` hold the same
+limits as the frozen levels, the resynthesized patched RTL for
+equivalence, and a ``[frozen]`` table against the frozen final database.
+``make revision-own-checks`` and ``make revision-handoff`` run the own
+checks and gather the hand-off views of the revision into
+``build/handoff/eco/``, with the same files as the frozen chip. The bonding
+list is the frozen one, built again from the frozen floorplan.

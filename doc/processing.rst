@@ -149,10 +149,19 @@ epoch mark up to the sample before the next one. The code word must be below
 24 bits; an epoch of at most 699,050 samples cannot wrap.
 
 **NCO words.** The carrier and code words are ``B1_CARR_FREQ`` and
-``B1_CODE_FREQ`` (band 2: ``B2_...``). A write by the host takes effect in
-the update of some sample while the frame is carried out. A write by the
-tracking engine writes both words of one correlator, which take effect in
-the same update (see Tracking latency).
+``B1_CODE_FREQ`` (band 2: ``B2_...``). A write by the host that is on the
+channel's pins in cycle p (see the channel port timing in
+:doc:`specification`) takes effect in the update of the sample of cycle
+p+2. A write by the tracking engine writes both words of one correlator,
+which take effect in the same update one cycle later, that of the sample of
+cycle p+3 (see Tracking latency).
+
+**Advance spacing.** An arm sets phi to 0, and each update adds a code word
+below 2^30 to phi, so a carry out of phi needs at least four updates after
+an arm or after the last carry. A band-1 chip advance therefore comes at
+least four samples, and so four ``core_clk`` cycles, after an arm or the last
+advance. The ECO revision relies on this for the secondary chips that it
+registers one cycle ahead.
 
 Tracking engine
 ---------------

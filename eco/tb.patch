@@ -1,7 +1,7 @@
 # ECO revision testbench and model change for the band-1 secondary code; make applies it to a copy with patch -p1
 diff -ruN a/tb/model/correlator_model.sv b/tb/model/correlator_model.sv
---- a/tb/model/correlator_model.sv	2026-12-23 17:21:56.264421861 +0000
-+++ b/tb/model/correlator_model.sv	2026-12-23 17:21:56.268170782 +0000
+--- a/tb/model/correlator_model.sv	2026-12-23 18:58:15.148522016 +0000
++++ b/tb/model/correlator_model.sv	2026-12-23 18:58:15.152677308 +0000
 @@ -32,6 +32,13 @@
      return {state[12:0], parity14(state & taps)};
    endfunction
@@ -125,23 +125,16 @@ diff -ruN a/tb/model/correlator_model.sv b/tb/model/correlator_model.sv
        int v;
        int m_i;
        int m_q;
-@@ -214,10 +272,14 @@
+@@ -214,6 +272,8 @@
        logic [32:0] theta_sum;
        logic [32:0] phi_sum;
  
--      if (epoch_mark && arm)
-+      // an arm takes the registers of its own cycle, a chip that enters takes those of the cycle before
-+      if (epoch_mark && arm) begin
-+        apply_timed(position);
-         apply_arm();
-+      end
-       if (epoch_mark)
-         take_dump();
++      // an arm and a chip that enters both take the registers of the cycle before
 +      apply_timed(position - 1);
- 
-       if (nco_pending && index == nco_sample) begin
-         carrier_word = nco_carrier;
-@@ -294,6 +356,11 @@
+       if (epoch_mark && arm)
+         apply_arm();
+       if (epoch_mark)
+@@ -294,6 +354,11 @@
        set_a = other.set_a;
        set_b = other.set_b;
        set_sec = other.set_sec;
@@ -153,7 +146,7 @@ diff -ruN a/tb/model/correlator_model.sv b/tb/model/correlator_model.sv
        theta = other.theta;
        kappa = other.kappa;
        phi = other.phi;
-@@ -341,16 +408,16 @@
+@@ -341,16 +406,16 @@
        epoch_count = 0;
      endfunction
  
@@ -176,8 +169,8 @@ diff -ruN a/tb/model/correlator_model.sv b/tb/model/correlator_model.sv
  
      function logic [47:0] dump_word(int k);
 diff -ruN a/tb/model/raindrop_model.sv b/tb/model/raindrop_model.sv
---- a/tb/model/raindrop_model.sv	2026-12-23 17:21:56.264621786 +0000
-+++ b/tb/model/raindrop_model.sv	2026-12-23 17:21:56.268304212 +0000
+--- a/tb/model/raindrop_model.sv	2026-12-23 18:58:15.148636531 +0000
++++ b/tb/model/raindrop_model.sv	2026-12-23 18:58:15.152807131 +0000
 @@ -29,6 +29,7 @@
      int          observable_passes;
      int          tracks_finished;
@@ -222,8 +215,8 @@ diff -ruN a/tb/model/raindrop_model.sv b/tb/model/raindrop_model.sv
        if (epoch_mark) begin
          tracking_pass();
 diff -ruN a/tb/model/stream_model.sv b/tb/model/stream_model.sv
---- a/tb/model/stream_model.sv	2026-12-23 17:21:56.264792105 +0000
-+++ b/tb/model/stream_model.sv	2026-12-23 17:21:56.268414739 +0000
+--- a/tb/model/stream_model.sv	2026-12-23 18:58:15.148737851 +0000
++++ b/tb/model/stream_model.sv	2026-12-23 18:58:15.152949187 +0000
 @@ -92,6 +92,7 @@
            carried_epoch = epoch_mark;
            carried_second = second_mark;
@@ -233,9 +226,9 @@ diff -ruN a/tb/model/stream_model.sv b/tb/model/stream_model.sv
            carried_epoch = 0;
            carried_second = 0;
 diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
---- a/tb/raindrop_tb.sv	2026-12-23 17:21:56.265071137 +0000
-+++ b/tb/raindrop_tb.sv	2026-12-23 17:21:56.268935564 +0000
-@@ -2602,6 +2602,728 @@
+--- a/tb/raindrop_tb.sv	2026-12-23 18:58:15.148917277 +0000
++++ b/tb/raindrop_tb.sv	2026-12-23 18:58:15.153096683 +0000
+@@ -2602,6 +2602,762 @@
    endtask
  
  
@@ -258,13 +251,13 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +    return edge_time[w] + real'(position - 2 * w) * core_period;
 +  endfunction
 +
-+  // write cycle of a frame, as a sample position, less the position of its edge 63
-+  longint write_latency;
-+  bit     write_latency_known;
++  // cycle of a frame's write on the channel pins, as a sample position, less the position of its edge 63
++  longint pin_latency;
++  bit     pin_latency_known;
 +
 +  // a code word of 2^16 written at a known edge; the phase in the next dump counts the samples that used it, and
-+  // an NCO word written at the channel pins in cycle t acts from the sample of cycle t + 3, two after the write cycle
-+  task automatic calibrate_write_cycle(int n);
++  // a host NCO word written at the channel pins in cycle p acts from the update of the sample of cycle p + 2
++  task automatic calibrate_pin_cycle(int n);
 +    longint edge_position;
 +    longint mark;
 +    longint first_use;
@@ -280,27 +273,29 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +    wait_edge(mark + MARK_MARGIN);
 +    read_dump(n, 4, phase);
 +    first_use = 2 * mark - longint'(phase[15:0]);
-+    write_latency = first_use - 2 - edge_position;
-+    write_latency_known = 1;
++    pin_latency = first_use - 2 - edge_position;
++    pin_latency_known = 1;
 +    check(phase[47:16] === 32'd0 && first_use > edge_position - 200 && first_use < edge_position + 400,
-+          $sformatf("write cycle calibration: phase 0x%012h for an edge at position %0d, mark %0d", phase,
++          $sformatf("pin cycle calibration: phase 0x%012h for an edge at position %0d, mark %0d", phase,
 +                    edge_position, 2 * mark));
-+    $display("write cycle at %0d positions from edge 63", write_latency);
++    $display("pin cycle at %0d positions from edge 63", pin_latency);
 +    channel_write(n, B1_CODE_FREQ, 0);
 +    model.channel[n].band1.dumps_since_arm = -1;
 +  endtask
 +
-+  // a band-1 register write whose write cycle is the sample position given
-+  task automatic timed_write(int n, int offset, logic [31:0] data, longint write_cycle);
++  // a band-1 register write on the channel pins in the cycle of the sample position given; the register holds the
++  // new value two cycles later
++  task automatic timed_write(int n, int offset, logic [31:0] data, longint pin_cycle);
 +    realtime edge_63;
 +    logic [31:0] unused;
-+    check(write_latency_known, "timed write before the calibration");
-+    edge_63 = time_of_position(write_cycle - write_latency);
++    check(pin_latency_known, "timed write before the calibration");
++    edge_63 = time_of_position(pin_cycle - pin_latency);
 +    check(edge_63 - 64.0 * 2.0 * SPI_HALF > $realtime + 1.0,
-+          $sformatf("timed write for position %0d set up too late", write_cycle));
-+    model.channel[n].band1.schedule_write(offset, data, write_cycle + 1);
++          $sformatf("timed write for position %0d set up too late", pin_cycle));
++    model.channel[n].band1.schedule_write(offset, data, pin_cycle + 2);
 +    frame_at(edge_63, 1, channel_address(n, offset), data, unused);
 +  endtask
++
 +
 +  // band-1 pilot set-up, kept by the bench for its own replica
 +  typedef struct {
@@ -609,11 +604,11 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +  task automatic run_eco_arm();
 +    bit by_phase[];
 +    longint arm_position;
-+    longint write_cycle;
++    longint pin_cycle;
 +    int period_samples;
 +    source.mode = 1;
 +    bring_up(1536, 4, 64);
-+    calibrate_write_cycle(channels - 1);
++    calibrate_pin_cycle(channels - 1);
 +    pilots[0] = random_pilot(8, 32'h3FFF_FFFF, 1, 24, 5, 7);
 +    pilots[0].sec_code = CS25;
 +    pilots[1] = random_pilot(12, 32'h2000_0000, 0, 9, 9, 11);
@@ -640,12 +635,12 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +    // channel 5: B1_SEC_LEN 2 written half a period before a wrap, while the index is at 8 or more
 +    arm_position = 2 * pilots[5].arm_word;
 +    period_samples = 256;
-+    write_cycle = arm_position + period_samples * ((last_position() + 1200 - arm_position) / period_samples) +
-+                  period_samples / 2;
-+    while (((12 + (write_cycle - arm_position) / period_samples) % 25) < 8)
-+      write_cycle += period_samples;
++    pin_cycle = arm_position + period_samples * ((last_position() + 1200 - arm_position) / period_samples) +
++                period_samples / 2;
++    while (((12 + (pin_cycle - arm_position) / period_samples) % 25) < 8)
++      pin_cycle += period_samples;
 +    wait_window(2);
-+    timed_write(5, B1_SEC_LEN, 2, write_cycle);
++    timed_write(5, B1_SEC_LEN, 2, pin_cycle);
 +    by_phase[5] = 0;
 +    wait_epochs(1);
 +    model_sync();
@@ -660,13 +655,12 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +  task automatic run_eco_write();
 +    longint arm_position;
 +    longint target;
-+    longint mark;
 +    int epoch_words;
 +    epoch_words = 1536;
 +    source.mode = 2;
 +    source.fixed_word = 8'h55;
 +    bring_up(epoch_words, 4, 64);
-+    calibrate_write_cycle(channels - 1);
++    calibrate_pin_cycle(channels - 1);
 +    for (int n = 0; n < channels; n++) begin
 +      // 16 samples a chip and 16 chips, so chip 0 enters with the advance of sample 239 of each 256
 +      pilots[n] = random_pilot(16, 32'h1000_0000, 0, 24, 3 * n, 0);
@@ -681,44 +675,77 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 +    end
 +    wait_epochs(2);
 +
-+    // B1_SEC_CODE in cycle c - 2 acts on the chip of the advance in cycle c, in cycle c - 1 it does not; B1_SEC_LEN
-+    // set to the index in use at a wrap gives 0 at that wrap from cycle c - 2, and at the next one from c - 1
++    // B1_SEC_CODE on the pins in cycle c - 3 acts on the chip of the advance in cycle c, in cycle c - 2 it does not;
++    // B1_SEC_LEN set to the index in use at a wrap gives 0 at that wrap from cycle c - 3, and at the next one from
++    // c - 2
 +    for (int n = 0; n < 4; n++) begin
 +      arm_position = 2 * pilots[n].arm_word;
 +      wait_window(3);
 +      if (n < 2) begin
 +        target = arm_position + 16 * ((last_position() + 700 - arm_position) / 16) + 15;
-+        timed_write(n, B1_SEC_CODE, {7'd0, ~CS25}, target - 2 + n);
++        timed_write(n, B1_SEC_CODE, {7'd0, ~CS25}, target - 3 + n);
 +      end else begin
 +        int index;
++
++        // the wrap is moved on until index 0 and the next index carry different chips, since otherwise the
++        // period after it reads the same whether or not the length acted
 +        target = arm_position + 256 * ((last_position() + 700 - arm_position) / 256) + 239;
 +        index = (3 * n + (target - arm_position) / 256) % 25;
-+        if (index == 24)
++        while (index == 24 || CS25[index + 1] == CS25[0]) begin
 +          target += 256;
-+        index = (3 * n + (target - arm_position) / 256) % 25;
-+        timed_write(n, B1_SEC_LEN, index, target - 4 + n);
++          index = (3 * n + (target - arm_position) / 256) % 25;
++        end
++        timed_write(n, B1_SEC_LEN, index, target - 5 + n);
 +      end
-+      wait_epochs(1);
-+      wait_window(4);
-+      check_pilot(n, 0, 0, "write while running");
-+      check_pilot(n, 1, 0, "write while running");
++      check_epochs_through(n, target + 256, "write while running");
 +    end
 +
-+    // B1_SET_SEC acts at the next arm only, and the arm takes the registers of its own cycle
-+    for (int n = 4; n < 6 && n < channels; n++) begin
-+      wait_window(4);
-+      channel_write(n, B1_SET_SEC, 5'd20 + n);
-+      arm_pilot(n);
-+      mark = timebase.next_epoch(edge_count);
-+      timed_write(n, B1_SET_SEC, 5'd7 + n, 2 * mark - 5 + n);
-+      wait_epochs(2);
-+      wait_window(4);
-+      check_pilot(n, 0, 0, "B1_SET_SEC at the arm");
-+      check_pilot(n, 1, 0, "B1_SET_SEC at the arm");
-+    end
 +    for (int n = 0; n < 4; n++)
 +      check_pilot(n, 4, 0, "write while running");
 +    check_reg(channel_address(0, B1_SEC_CODE), {7'd0, ~CS25}, "B1_SEC_CODE after the running write");
++
++    // writes on the pins in cycle a - 3 act on the arm of cycle a, in cycle a - 2 they do not; B1_SET_SEC acts at
++    // the next arm only
++    for (int n = 0; n < 6 && n < channels; n++) begin
++      int lead;
++      lead = 3 - n % 2;
++      if (n < 2) begin
++        channel_write(n, B1_SEC_CODE, {7'd0, ~CS25});
++        channel_write(n, B1_SET_SEC, 0);
++        write_before_arm(n, B1_SEC_CODE, {7'd0, CS25}, lead, "B1_SEC_CODE before the arm");
++      end else if (n < 4) begin
++        channel_write(n, B1_SEC_LEN, 24);
++        channel_write(n, B1_SET_SEC, 12);
++        write_before_arm(n, B1_SEC_LEN, 8, lead, "B1_SEC_LEN before the arm");
++      end else begin
++        channel_write(n, B1_SET_SEC, 5'd20 + n);
++        write_before_arm(n, B1_SET_SEC, 5'd7 + n, lead, "B1_SET_SEC before the arm");
++      end
++    end
++  endtask
++
++  // the epoch of the arm is read too, because a code written before the arm shows only in the chips that the
++  // arm itself puts in the window
++  task automatic write_before_arm(int n, int offset, logic [31:0] data, int lead, string what);
++    wait_window(4);
++    arm_pilot(n);
++    timed_write(n, offset, data, 2 * pilots[n].arm_word - lead);
++    wait_edge(pilots[n].arm_word + MARK_MARGIN);
++    check_epochs_through(n, 2 * pilots[n].arm_word + 2, $sformatf("%s, %0d cycles", what, lead));
++    wait_epochs(1);
++    wait_window(4);
++    check_pilot(n, 0, 0, $sformatf("%s, %0d cycles", what, lead));
++    check_pilot(n, 1, 0, $sformatf("%s, %0d cycles", what, lead));
++  endtask
++
++  // prompt and early-minus-late of every epoch up to the one that holds the sample position given
++  task automatic check_epochs_through(int n, longint position, string what);
++    do begin
++      wait_epochs(1);
++      wait_window(4);
++      check_pilot(n, 0, 0, what);
++      check_pilot(n, 1, 0, what);
++    end while (2 * timebase.epoch_start(edge_count) <= position);
 +  endtask
 +
 +  // each reset alone in mid-pilot: the channel registers and index clear, and the first frame after it is carried
@@ -964,7 +991,7 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
    initial begin
      errors = 0;
      checks = 0;
-@@ -2673,6 +3395,12 @@
+@@ -2673,6 +3429,12 @@
        "pps_tag": run_pps_tag();
        "registers": run_registers();
        "timebase": run_timebase();

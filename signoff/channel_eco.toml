@@ -66,13 +66,13 @@ files = [
 plusargs = ["+test=reset_min +seed=1", "+test=reset_min +seed=2", "+test=fifo_overflow", "+test=fifo_underflow", "+test=pps_tag", "+test=timebase"]
 
 # the frozen channel
-# only the added cells, which all carry the eco_ prefix, and the leaf nets of the register
-# clock tree that their flip-flops join may differ
+# only the added cells, which all carry the eco_ prefix, may differ; the clock tree changes by
+# the added flip-flops on its leaves
 [frozen]
 start = "build/channel/final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["eco_*", "u_b1_code.eco_*", "clknet_leaf_*_core_clk_regs"]
-reason = "the revision adds registers, gates and buffers with the eco_ prefix, and its flip-flops join leaves of the register clock tree that have fanout to spare; no frozen cell is moved or removed"
+except = ["eco_*", "u_b1_code.eco_*"]
+reason = "the revision adds registers, gates and buffers with the eco_ prefix, and its flip-flops join leaves of the register clock tree that have fanout to spare; no frozen cell is moved, removed or resized"
 
 # frozen cells moved, removed and resized, at most 5% of the frozen channel's 12,283
 # standard cells (fillers and antenna diodes aside): 614

@@ -84,11 +84,26 @@ foreach inst [$::block getInsts] {
     }
 }
 
+# a register that resets to 1 holds its complement in a flip-flop that resets to 0, so the added
+# logic reads it through an inverter of its own
+set ::inverters {}
 proc register_output {name} {
     if {![dict exists $::register_outputs $name]} {
         error "e1c: frozen register $name is missing"
     }
-    return [[dict get $::register_outputs $name] getName]
+    set net [dict get $::register_outputs $name]
+    set flop [[net_driver $net] getInst]
+    if {![string match {*$_DFF*_PN1*} [$flop getName]]} {
+        return [$net getName]
+    }
+    set count [llength $::inverters]
+    set inverter [odb::dbInst_create $::block [$::db findMaster sg13g2_inv_1] eco_register_inverter_$count]
+    set output [odb::dbNet_create $::block eco_register_inverter_net_$count]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $output
+    $inverter setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+    lappend ::inverters $inverter
+    return [$output getName]
 }
 
 set frozen_ports [dict create \
@@ -247,6 +262,7 @@ dict for {name loads} $moved_loads {
         $iterm connect $net
     }
 }
+set new_insts [concat $new_insts $::inverters]
 puts "e1c: [llength $new_insts] cells added, [llength $new_flops] of them scan flip-flops"
 
 # placement
@@ -314,8 +330,9 @@ detailed_placement
 # frozen nets that the added logic reads
 # where the new loads would take a frozen net past the fanout limit, one buffer takes them
 set tap_count 0
-foreach frozen_name [lsort -unique [dict values $frozen_ports]] {
-    set net [frozen_net $frozen_name]
+foreach net [$::block getNets] {
+    set frozen_name [$net getName]
+    if {[string match eco_* $frozen_name] || [string match u_b1_code.eco_* $frozen_name]} continue
     set frozen_loads {}
     set eco_loads {}
     foreach iterm [net_loads $net] {
@@ -325,7 +342,7 @@ foreach frozen_name [lsort -unique [dict values $frozen_ports]] {
             lappend frozen_loads $iterm
         }
     }
-    if {[llength $frozen_loads] + [llength $eco_loads] <= $max_fanout} continue
+    if {[llength $eco_loads] == 0 || [llength $frozen_loads] + [llength $eco_loads] <= $max_fanout} continue
 
     # a full net gives the buffer one frozen load as well: its scan input, or else the load
     # with the most setup slack; antenna diodes stay with the net they protect
@@ -531,11 +548,6 @@ foreach net $frozen_nets {
     $net setDoNotTouch false
 }
 detailed_placement
-foreach inst [$::block getInsts] {
-    if {[dict exists $frozen_status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
-    }
-}
 
 # incremental route of the changed nets
 foreach inst $new_insts {
@@ -570,8 +582,18 @@ global_route -end_incremental
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+set_thread_count 8
 detailed_route -droute_end_iter 64 -verbose 1
 repair_routed_antennas
 check_placement -verbose
 check_antennas -report_file $::env(ECO_DIR)/e1c_antenna.rpt
+
+# frozen cells stay locked through routing and antenna repair, whose diodes would push them aside
+foreach inst [$::block getInsts] {
+    if {[dict exists $frozen_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
+    } elseif {![dict exists $new_set [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        $inst rename eco_[$inst getName]
+    }
+}
 write_db $::env(ECO_DB)

@@ -12,21 +12,71 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # frozen cells and nets are left as they are, so repair sizes and buffers the new cells and nets only
 set block [ord::get_db_block]
 set before [dict create]
+set frozen_status [dict create]
 set frozen_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set before $name 1
-    if {![string match eco_* $name] && ![string match u_b1_code.eco_* $name]} {
+    if {![string match eco_* $name] && ![string match u_b1_code.eco_* $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch true
+        dict set frozen_status $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
     }
 }
 foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {![string match eco_* [$net getName]] && ![string match u_b1_code.eco_* [$net getName]]} {
         $net setDoNotTouch true
         lappend frozen_nets $net
     }
 }
-repair_routed $block $::env(EDIT_SPEF_PREFIX) 0.06 0.05 {10 10}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(EDIT_SPEF_PREFIX)_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+remove_fillers
+set snapshot [placement_snapshot $block]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.06
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+detailed_placement
+
+# nets of the new and resized cells
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "e1c: [dict size $changed_nets] nets rerouted after repair"
+global_route -end_incremental
+
+# antenna diodes may join frozen nets, so the nets are released before routing
+foreach net $frozen_nets {
+    $net setDoNotTouch false
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set_thread_count 8
+detailed_route -droute_end_iter 64 -verbose 1
+repair_routed_antennas
+check_placement -verbose
 
 # repair cells take the prefix too
 set renamed 0
@@ -39,9 +89,9 @@ foreach inst [$block getInsts] {
 puts "e1c: $renamed repair cells added"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch false
-}
-foreach net $frozen_nets {
-    $net setDoNotTouch false
+    if {[dict exists $frozen_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
+    }
 }
 check_antennas -report_file $::env(ECO_DIR)/e1c_repair_antenna.rpt
 write_db $::env(ECO_DB)
