@@ -51,4 +51,15 @@ runs on the routed edit with its extracted parasitics, registers that reset
 to 1 are read through an added inverter, and frozen cells stay locked
 through routing and antenna repair.
 
-**Edit C.** @EDITC@
+**Edit C.** With those fixes the routed edit missed by 3.753 ns, again on
+new nets: one net of 130 um half-perimeter had 0.21 pF and a slew of
+3.1 ns. Its global-route guides ran round the channel for about 2 mm. The
+incremental global router counts the routed wires as usage without the
+frozen flow's layer margins, found the gcells round the edit full, and
+detoured. A full global route of the unrouted nets with the frozen flow's
+margins (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) routed the same net
+within its neighbourhood. Fix: the edit and the repair route the new nets
+that way, and repair once more at global route with its parasitics.
+
+**Edit D.** At global route, before repair: setup -0.556 ns; after repair
++0.103 ns, hold -0.003 ns (fast). @EDITD@

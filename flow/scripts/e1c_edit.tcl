@@ -9,9 +9,7 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# the incremental router follows every edit from here on
 remove_fillers
-global_route -start_incremental
 
 set ::block [ord::get_db_block]
 set ::db [ord::get_db]
@@ -578,7 +576,50 @@ dict for {name net} $::changed_nets {
     }
 }
 puts "e1c: [llength $new_insts] cells added, $rewired routed nets rerouted"
-global_route -end_incremental
+
+# global route of the whole channel, with the frozen flow's layer margins
+# the incremental router, which counts the routed wires as usage without those margins, sent
+# new nets of 130 um round the channel for 2 mm; the routed nets keep their wires
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair with global-route parasitics, new cells and nets only
+foreach inst [$::block getInsts] {
+    if {![dict exists $new_set [$inst getName]]} {
+        $inst setDoNotTouch true
+    }
+}
+foreach net $frozen_nets {
+    $net setDoNotTouch true
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.06
+detailed_placement
+global_route -end_incremental -allow_congestion
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $new_set $name]} {
+        $inst setDoNotTouch false
+        if {![dict exists $frozen_status $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+            $inst rename eco_$name
+            dict set new_set eco_$name 1
+        }
+    }
+}
+foreach net $frozen_nets {
+    $net setDoNotTouch false
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

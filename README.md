@@ -23,19 +23,24 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off** yet. Both levels are rebuilt from committed
-files and run through `signoff run` in full with `--record`.
+The design is **not signed off**: `raindrop:routing` stays open as a tool row
+(below), and the E1C pilot revision is not yet through sign-off.
 
-* `channel`: **SIGNOFF PASS**, 28 checks (run 16, commit 006a72c, filled GDS).
-* `raindrop`: run 18 (commit cb0eac6, the ECO's slew buffer on run 17's
-  routed database) passed 28 checks; its only failure was the electrical
-  row of `signoff/pending`, now removed, so every check passes except the
-  tool row below. The run-13 misses, their causes and fixes are in
-  `runs/raindrop-closure.rst`.
+* Frozen chip, run 19: one `make signoff` from a clean checkout of commit
+  0e7062a rebuilt both levels bit for bit and gave `channel` **SIGNOFF PASS**
+  (27 checks) and `raindrop` SIGNOFF OPEN, with 28 checks passed and only
+  the tool row open; the own checks and the hand-off views passed and built.
+  Figures equal runs 16 to 18 (`runs/signoff.csv` unchanged).
 * `raindrop:routing` stays open as a tool row: sign-off counts the 28 signal
   pad nets on TopMetal2, where the chip ports stand on the kit's bond pads,
   while the final database has no routed signal wire above Metal5 (own check
-  `make signal-layers`).
+  `make signal-layers`). The locked `top_layer` limit, which counts ports,
+  misstates the requirement that puts pad straps on the top metals.
+* E1C pilot revision (`make eco`, `doc/integration.rst` section ECO flow):
+  specification, RTL patch, bench runs and the edit of the frozen channel
+  are in place; its bench (17 runs) and coverage pass on the patched RTL.
+  Edits A to C of the routed channel and what each showed are in
+  `runs/eco-e1c.rst`; the revision's sign-off runs have not been made yet.
 
 | item | state | where |
 |---|---|---|
