@@ -199,7 +199,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - None needed: ``BOC_EN`` applies the subcarrier after the secondary
        chip.
      - ``+test=eco_pilot``
-     - @E1@
+     - passes
    * - E2
      - A copied cone rebuilds the SRAM read path of the window and loses
        its sizing.
@@ -207,14 +207,14 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - The added logic is its own netlist; one XOR enters the chip-select
        output, which had 4.4 ns of slack, and no frozen cell is replaced.
      - equivalence and timing of the revision
-     - @E2@
+     - open: equivalence passes, setup misses (run 20)
    * - E3
      - A pending index formed against an old length runs past bit 24.
      - medium
      - No pending copies; the index wraps to 0 at or above the length, and
        a ``B1_SET_SEC`` above it loads 0.
      - ``+test=eco_arm``, ``+test=eco_write``
-     - @E3@
+     - passes
    * - E4
      - Copied read-back cones replace frozen cells that a count of moved
        cells leaves out.
@@ -222,7 +222,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - One term a bit at the read-data register's input; the goal counts
        frozen cells moved, removed and resized.
      - goal ``frozen_cells_changed``, ``+test=eco_registers``
-     - @E4@
+     - passes (run 20)
    * - E5
      - New flip-flops find no site, no chain and no hold repair.
      - medium
@@ -230,7 +230,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        flip-flops stitched into the channel's chain, and hold is repaired on
        the new paths.
      - scan shift simulation, sign-off hold
-     - @E5@
+     - open: hold passes (run 20); scan shift not run
    * - F1
      - The registered secondary chip and index are stale in the cycle after
        an arm, so an advance then would take the old index.
@@ -242,7 +242,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        the bench may not reach inside the design.
      - proof in :doc:`processing`; ``+test=eco_wrap`` at the fastest code
        word
-     - @F1@
+     - passes
    * - F2
      - Moving every functional load of the arm chip registers also moves
        their own enable loops, so a waiting register toggles.
@@ -250,7 +250,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - Only the window gates of the arm chips take the products; the
        script checks each anchor's driver and loads.
      - equivalence of the revision
-     - @F2@
+     - passes (run 20)
    * - F3
      - ``B1_SET_CHIP`` written while the arm waits differs from the
        prefetched chip.
@@ -258,7 +258,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - None needed: a write of ``B1_SET_CHIP`` or ``B1_CODE_LEN`` restarts
        the prefetch and delays the arm, as in the frozen chip.
      - ``+test=eco_arm``
-     - @F3@
+     - passes
    * - F4
      - The arm path through the new index logic had no timing figure.
      - medium
@@ -266,21 +266,21 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        and index are now registered every cycle, and the specification
        says that an arm takes the registers of the cycle before it.
      - sign-off timing of the revision
-     - @F4@
+     - open: -1.122 ns (run 20)
    * - F5
      - The frozen netlist may have no net equal to the chip select.
      - medium
      - The net was found and the script checks it by its driver and its
        single load, the window gate.
      - equivalence of the revision
-     - @F5@
+     - passes (run 20)
    * - F6
      - The budget lists added cells, not the frozen cells changed.
      - medium
      - The goal counts frozen cells moved, removed and resized against 5%
        of 12,283 (614); fillers are not counted by sign-off.
      - goal ``frozen_cells_changed``
-     - @F6@
+     - passes: 0 of 614 (run 20)
    * - F7
      - Repair and antenna cells carry the tool's names, and repair may
        resize frozen cells.
@@ -289,59 +289,59 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        repair, routing and antenna repair; every new cell is renamed with
        the ``eco_`` prefix.
      - ``[frozen]`` of the revision
-     - @F7@
+     - passes (run 20)
    * - F8
      - Chain growth was misstated, and shift-mode hold was not named.
      - low
      - Three chains pass through two channels each; lengths are stated in
        the run record, and shift mode is signed off.
      - scan shift simulation, shift-mode hold
-     - @F8@
+     - open: scan shift not run
    * - F9
      - Reset and scan-enable loads of the new flip-flops were not planned.
      - low
      - Each flip-flop joins the nearest branch of the channel reset and of
        ``scan_en`` with fanout to spare.
      - electrical and recovery checks, scan shift simulation
-     - @F9@
+     - open: electrical passes (run 20); scan shift not run
    * - F10
      - Top fill over the channel could clash with new routes.
      - medium
      - None needed: the top fills outside every channel, and the channel's
        own fill is laid again on the revised channel.
      - DRC and LVS of the revised chip
-     - @F10@
+     - open: channel DRC and LVS pass (run 20); the revised chip not run
    * - F11
      - The outcome of wide ``B1_SEC_LEN`` writes was unclear.
      - low
      - The specification says that bits [4:0] are taken and a value above
        24 stores 24.
      - ``+test=eco_registers``
-     - @F11@
+     - passes
    * - F12
      - The wrap rule depends on the meaning of ``B1_CODE_LEN``.
      - low
      - None needed: ``B1_CODE_LEN`` is the last chip, as in the frozen
        chip.
      - ``+test=eco_arm``, ``+test=eco_wrap``
-     - @F12@
+     - passes
    * - F13
      - Added registers could fail to pair with the patched RTL's.
      - low
      - They take the patched RTL's register names.
      - equivalence of the revision
-     - @F13@
+     - passes (run 20)
    * - F14
      - New clock buffers one level down would clock the new flip-flops
        late.
      - low
      - No clock buffer is added; the flip-flops join existing leaves.
      - sign-off hold and clock checks
-     - @F14@
+     - passes: hold +0.068 ns, clocks pass (run 20)
    * - F15
      - The plan named no tests.
      - low
      - The model and six bench runs were written from the specification by
        an author other than the RTL's.
      - ``+test=eco_*``
-     - @F15@
+     - passes

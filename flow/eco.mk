@@ -76,7 +76,12 @@ $(ECO_CHANNEL_DIR)/8_eco.odb: $(ECO_CHANNEL_DIR)/repair.stamp
 	@grep -E "^(worst slack|tns|eco:|e1c:)" $(ECO_CHANNEL_DIR)/repair.log
 
 revision-channel: $(ECO_CHANNEL_DIR)/8_eco.odb revision-synth
-	$(MAKE) -C $(ECO_TREE) -o build/channel/8_eco.odb final-channel fill-channel views-channel image-channel
+	$(MAKE) -C $(ECO_TREE) $(ECO_FROZEN_STAGES) final-channel fill-channel views-channel image-channel
+
+# databases that the revision's tree takes as they are; without them make would rebuild the
+# channel from its frozen floorplan there
+ECO_FROZEN_STAGES := -o build/channel/8_eco.odb -o build/channel/1_floorplan.odb \
+	-o build/raindrop/7_eco.odb -o build/raindrop/1_floorplan.odb
 
 # the chip with the revised channel
 # the top's routed database is the frozen one; its final step, extraction, corner reports,
@@ -91,12 +96,10 @@ $(ECO_CHANNEL_DIR)/1_floorplan.odb: $(CHANNEL_DIR)/1_floorplan.odb | $(ECO_TREE)
 	ln -sfn $(CURDIR)/$< $@
 
 revision-raindrop: revision-channel $(ECO_RAINDROP_DIR)/7_eco.odb $(ECO_RAINDROP_DIR)/1_floorplan.odb $(ECO_CHANNEL_DIR)/1_floorplan.odb
-	$(MAKE) -C $(ECO_TREE) -o build/raindrop/7_eco.odb -o build/raindrop/1_floorplan.odb \
-		-o build/channel/1_floorplan.odb final-raindrop fill-raindrop image-raindrop bonding
+	$(MAKE) -C $(ECO_TREE) $(ECO_FROZEN_STAGES) final-raindrop fill-raindrop image-raindrop bonding
 
 # the project's own checks and the hand-off views of the revision, with its sign-off runs
-ECO_MAKE_OPTIONS := -o build/channel/8_eco.odb -o build/raindrop/7_eco.odb -o build/raindrop/1_floorplan.odb \
-	-o build/channel/1_floorplan.odb CHANNEL_SIGNOFF=$(CURDIR)/build/signoff/channel_eco \
+ECO_MAKE_OPTIONS := $(ECO_FROZEN_STAGES) CHANNEL_SIGNOFF=$(CURDIR)/build/signoff/channel_eco \
 	RAINDROP_SIGNOFF=$(CURDIR)/build/signoff/raindrop_eco CHANNEL_SIGNOFF_DIR=$(CURDIR)/build/signoff/channel_eco \
 	RAINDROP_SIGNOFF_DIR=$(CURDIR)/build/signoff/raindrop_eco
 

@@ -30,6 +30,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 17  79dd782  raindrop   sign-off FAIL       +0.048   0.000     +0.066    0        0     544,915 cells; 1 slew pin, 1 crossing entry
 18  cb0eac6  raindrop   sign-off, tool row  +0.048   0.000     +0.054    0        0     ECO on run 17; all but the tool row pass
 19  0e7062a  both       make signoff, clean +0.048   0.000     +0.054    0        0     clean checkout, one make signoff; channel PASS, top open on the tool row only; own checks pass
+20  b41cdeb* E1C chan   sign-off FAIL       -1.122   -8.808    +0.068    0        0     E1C edit D repaired; slack fails, 27 checks pass; 0 frozen cells changed
+21  b41cdeb* E1C top    not counted         --       --        --        --       --    final step took a channel rebuilt by a make fault; stopped
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -43,3 +45,4 @@ Records:
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
 * :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19.
+* :doc:`eco-e1c`: the E1C pilot revision, its edits A to D and runs 20 and 21.

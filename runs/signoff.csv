@@ -14,6 +14,22 @@ channel,setup_slack_ns,0.444535
 channel,synth_cells,10952
 channel,timed_endpoints,10682
 channel,wire_length_um,588432
+channel_eco,bench_cycles,254320
+channel_eco,bench_fifo_overflows,0
+channel_eco,bench_sample_rate_pct,100
+channel_eco,cell_area_um2,221148
+channel_eco,core_area_um2,360050
+channel_eco,die_area_um2,374928
+channel_eco,excepted_endpoints,0
+channel_eco,exceptions,4
+channel_eco,frozen_cells_changed,0
+channel_eco,hold_slack_ns,0.067693
+channel_eco,period_ns,7.142
+channel_eco,power_mw,11.7267
+channel_eco,setup_slack_ns,-1.12162
+channel_eco,synth_cells,11531
+channel_eco,timed_endpoints,11000
+channel_eco,wire_length_um,653688
 raindrop,bench_cycles,254320
 raindrop,bench_fifo_overflows,0
 raindrop,bench_sample_rate_pct,100

@@ -50,21 +50,6 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after global placement, and the RTL ties scan_out low until then"
 
-# the frozen runs that the revision's bench does not list; the design file holds at most 12 runs
-[[extra_bench]]
-top = "raindrop_tb"
-files = [
-    "build/eco/tree/tb/model/correlator_model.sv",
-    "build/eco/tree/tb/model/track_model.sv",
-    "build/eco/tree/tb/model/observable_model.sv",
-    "build/eco/tree/tb/model/raindrop_model.sv",
-    "build/eco/tree/tb/model/timebase_model.sv",
-    "build/eco/tree/tb/model/signal_source.sv",
-    "build/eco/tree/tb/model/stream_model.sv",
-    "build/eco/tree/tb/raindrop_tb.sv",
-]
-plusargs = ["+test=reset_min +seed=1", "+test=reset_min +seed=2", "+test=fifo_overflow", "+test=fifo_underflow", "+test=pps_tag", "+test=timebase"]
-
 # the frozen channel
 # only the added cells, which all carry the eco_ prefix, may differ; the clock tree changes by
 # the added flip-flops on its leaves

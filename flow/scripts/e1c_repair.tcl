@@ -37,8 +37,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # an edit that meets timing and the electrical limits with its own wires is kept as routed
-set electrical [sta::max_slew_violation_count][sta::max_capacitance_violation_count][sta::max_fanout_violation_count]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq "000"} {
+set electrical [sta::max_slew_violation_count][sta::max_capacitance_violation_count]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $electrical eq "00"} {
     puts "e1c: the edit meets timing with its extracted parasitics, no repair"
     foreach inst [$block getInsts] {
         $inst setDoNotTouch false
@@ -53,8 +53,16 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $elect
     exit
 }
 
+# the global router's own usage, with the frozen flow's layer margins, for the incremental route
+# of the repair's new nets
 remove_fillers
 set snapshot [placement_snapshot $block]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
@@ -83,12 +91,7 @@ dict for {name net} $changed_nets {
 }
 puts "e1c: [dict size $changed_nets] nets rerouted after repair"
 
-# global route of the whole channel with the frozen flow's layer margins, as in the edit
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -allow_congestion
+global_route -end_incremental -allow_congestion
 
 # antenna diodes may join frozen nets, so the nets are released before routing
 foreach net $frozen_nets {

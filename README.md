@@ -23,24 +23,42 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## Status
 
-The design is **not signed off**: `raindrop:routing` stays open as a tool row
-(below), and the E1C pilot revision is not yet through sign-off.
+The design is not signed off, and release 1.0 is not made yet. The frozen
+chip and the E1C pilot revision of the channel, built on it as an ECO,
+stand as below, each with the run and commit that its figures come from.
 
-* Frozen chip, run 19: one `make signoff` from a clean checkout of commit
-  0e7062a rebuilt both levels bit for bit and gave `channel` **SIGNOFF PASS**
-  (27 checks) and `raindrop` SIGNOFF OPEN, with 28 checks passed and only
-  the tool row open; the own checks and the hand-off views passed and built.
-  Figures equal runs 16 to 18 (`runs/signoff.csv` unchanged).
-* `raindrop:routing` stays open as a tool row: sign-off counts the 28 signal
-  pad nets on TopMetal2, where the chip ports stand on the kit's bond pads,
+* **Frozen chip, run 19**: one `make signoff` from a clean checkout of
+  commit 0e7062a (empty build folder) rebuilt both levels bit for bit and
+  gave `channel` **SIGNOFF PASS** (27 checks) and `raindrop` SIGNOFF OPEN,
+  28 checks passed and only the tool row below open; every own check passed
+  and the hand-off views and bonding list were built.
+* `raindrop:routing` is a tool row: sign-off counts the 28 signal ports that
+  stand on the kit's bond pads (TopMetal2) as signal nets above Metal5,
   while the final database has no routed signal wire above Metal5 (own check
   `make signal-layers`). The locked `top_layer` limit, which counts ports,
   misstates the requirement that puts pad straps on the top metals.
-* E1C pilot revision (`make eco`, `doc/integration.rst` section ECO flow):
-  specification, RTL patch, bench runs and the edit of the frozen channel
-  are in place; its bench (17 runs) and coverage pass on the patched RTL.
-  Edits A to C of the routed channel and what each showed are in
-  `runs/eco-e1c.rst`; the revision's sign-off runs have not been made yet.
+* **E1C pilot revision, run 20** (`make eco`, see `doc/integration.rst`,
+  section ECO flow; built in the working build folder, not yet from a clean
+  checkout): the edited channel passes equivalence against the
+  resynthesized patched RTL, the frozen check (no frozen cell moved, removed
+  or resized: goal 0 of 614), structure, crossings, bench, gate level, DRC,
+  LVS, antenna, grid, power, IR and electrical checks, and **misses setup by
+  1.122 ns** at the slow corner on the added logic's arm-index path and on
+  the read-back terms into `read_data` (`channel_eco:slack` in
+  `signoff/pending`; causes, the four edits and the next step in
+  `runs/eco-e1c.rst`). Its bench, coverage and mutants at the top pass on
+  the patched RTL (`make revision-mutants`).
+* The revised chip (`signoff/raindrop_eco.toml`) has no valid run: run 21
+  took a channel that make had rebuilt from the frozen floorplan, was
+  stopped and is not counted, and the fault is fixed in `flow/eco.mk`. The
+  revision's own checks, hand-off views and `signoff run --release` were not
+  run. The frozen chip (run 19) is signed off but for the tool row; the
+  revision is open.
+
+![revised channel](runs/channel_eco_routed.png)
+
+The picture is the revised channel of run 20 (`make revision-channel`),
+reduced in size; the added cells sit among the frozen logic.
 
 | item | state | where |
 |---|---|---|
@@ -78,7 +96,9 @@ specification, and the floorplan script keeps it for later changes.
 ## Targets and measured results
 
 Channel figures are sign-off's from run 16, top figures sign-off's or the own
-checks' from run 17 (`runs/index.rst`). All are at the specification's
+checks' from run 17 (`runs/index.rst`); run 19, one clean `make signoff` of
+commit 0e7062a, reproduced them exactly. The revision's figures are in
+`runs/eco-e1c.rst` (run 20). All are at the specification's
 uncertainties with 5% derates and extracted parasitics.
 
 | target | specification | measured | state |
@@ -109,7 +129,9 @@ uncertainties with 5% derates and extracted parasitics.
     make final-raindrop fill-raindrop               # routed top, seal ring and fill
     make own-checks    # scan shift, flat timing, smp_clk tree, utilization, current density, signal layers
     make handoff       # hand-off views of both levels in build/handoff/
-    make signoff       # every level to GDS, sign-off runs, own checks and hand-off (hours)
+    make eco           # the E1C pilot revision on the frozen databases, in build/eco/tree
+    make revision-mutants   # the revision's bench, coverage and mutants on its patched RTL
+    make signoff       # every level to GDS, sign-off runs, own checks and hand-off, then the revision (hours)
 
 `build/` holds every generated file and is not committed. Each flow stage is
 redone when the content of its inputs changes (content hashes, not dates).
