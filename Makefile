@@ -23,7 +23,7 @@ mutants:
 
 # the revision's bench, coverage and mutants on its patched rtl
 revision-mutants: revision-sources
-	$(SIGNOFF) run signoff/raindrop_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-revision-mutants
+	$(SIGNOFF) run signoff/raindrop_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-revision-mutants
 
 xprop:
 	bash tests/xprop/run.sh
