@@ -122,9 +122,8 @@ power, ir           PASS: 11.73 mW; IR within the channel's 1%
 coverage, mutants   ERROR in this run: the extra bench of the six other frozen runs did
                     not build at the channel level, which lacks the 64x64 memory's
                     model; the extra bench was removed from the channel's
-                    configuration, and coverage then passed on its own
-                    (``--only coverage,mutants``); mutants had not finished when the
-                    record was written
+                    configuration, and coverage and mutants then passed
+                    (``--only coverage,mutants`` on the same build)
 =================== ================================================================
 
 The revision's bench, coverage and mutants at the top (``make

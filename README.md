@@ -46,8 +46,9 @@ stand as below, each with the run and commit that its figures come from.
   1.122 ns** at the slow corner on the added logic's arm-index path and on
   the read-back terms into `read_data` (`channel_eco:slack` in
   `signoff/pending`; causes, the four edits and the next step in
-  `runs/eco-e1c.rst`). Its bench, coverage and mutants at the top pass on
-  the patched RTL (`make revision-mutants`).
+  `runs/eco-e1c.rst`). Its coverage and mutants pass at the channel
+  (after the configuration fix recorded there) and at the top, on the
+  patched RTL (`make revision-mutants`).
 * The revised chip (`signoff/raindrop_eco.toml`) has no valid run: run 21
   took a channel that make had rebuilt from the frozen floorplan, was
   stopped and is not counted, and the fault is fixed in `flow/eco.mk`. The
