@@ -327,19 +327,26 @@ revision from them:
 2. The added logic alone (``eco/e1c_added_logic.sv``: the three registers,
    the secondary index, the registered secondary chips of an arm and of the
    chip that enters the window next, the decode and the read-back terms) is
-   synthesized for area.
+   synthesized for area. It forms every candidate index and chip from the
+   registers in parallel and selects among them last, which is the patched
+   RTL's function in fewer levels.
 3. ``flow/scripts/e1c_edit.tcl`` reads the frozen routed channel, checks
    each frozen net that it taps against its driver and loads, instantiates
    the added cells with the ``eco_`` prefix and the patched RTL's register
    names, and moves three kinds of frozen loads to the new nets: the window
    input gate's chip-select input, the window gates of the two arm chips,
-   and the D pins of the read-data register's bits 0 to 24. Frozen nets
-   that would pass the fanout limit reach the new cells through one buffer.
+   and the D pins of the read-data register's bits 0 to 24. Each of those
+   D pins takes an added or2 of the frozen input and the read-back term,
+   placed at its flip-flop. These or2s and the product gates take their
+   frozen nets directly, and every other frozen net that the added logic
+   reads reaches it through one buffer beside the net's driver.
    The new cells are placed with every frozen cell locked, the new
    flip-flops are scan flip-flops on leaves of the register clock tree,
    branches of the channel reset and of ``scan_en`` that have fanout to
-   spare, and they are stitched into the channel's chain. Repair sizes and
-   buffers new cells and nets only, and the changed nets are routed again.
+   spare, and they are stitched into the channel's chain. New cells are
+   placed with a site of padding on each side, which leaves the router room
+   at their pins. Repair sizes and buffers new cells and nets only, and the
+   changed nets are routed again among the frozen wires.
 4. ``flow/scripts/e1c_repair.tcl`` repairs the added logic once more with
    the edited channel's extracted parasitics.
 5. The frozen final, extraction, fill, view and picture steps then run

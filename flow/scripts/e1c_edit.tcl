@@ -151,7 +151,6 @@ set read_d_pins {}
 for {set bit 0} {$bit < 25} {incr bit} {
     set d [[frozen_inst "[bit_name u_regs.read_data $bit]\$_DFFE_PN0P_"] findITerm D]
     expect {[llength [net_loads [$d getNet]]] == 1} "read_data\[$bit\] input fanout"
-    dict set frozen_ports read_next\[$bit\] [[$d getNet] getName]
     lappend read_d_pins $d
 }
 
@@ -177,9 +176,6 @@ set moved_loads [dict create \
     arm_chip_set_product $arm_set_window \
     arm_chip_next_product_n [list $arm_next_window] \
     selected_product [list $select_load]]
-for {set bit 0} {$bit < 25} {incr bit} {
-    dict set moved_loads read_next_eco\[$bit\] [list [lindex $read_d_pins $bit]]
-}
 
 # added logic
 set netlist [json::json2dict [read [open $::env(ECO_LOGIC_JSON)]]]
@@ -260,6 +256,25 @@ dict for {name loads} $moved_loads {
         $iterm connect $net
     }
 }
+
+# read-back terms
+# each term joins its read_data input through an or2 that stands at the flip-flop, so the frozen
+# read path gains one gate and no wire
+set ::anchored [dict create]
+set moved_d_pins {}
+for {set bit 0} {$bit < 25} {incr bit} {
+    set d [lindex $read_d_pins $bit]
+    set gate [odb::dbInst_create $::block [$::db findMaster sg13g2_or2_1] eco_read_term_or_$bit]
+    set output [odb::dbNet_create $::block eco_read_next_eco_$bit]
+    [$gate findITerm A] connect [$d getNet]
+    [$gate findITerm B] connect [dict get $::output_nets read_term\[$bit\]]
+    $d disconnect
+    $d connect $output
+    [$gate findITerm X] connect $output
+    dict set ::anchored [$gate getName] [iterm_location $d]
+    lappend new_insts $gate
+    lappend moved_d_pins $d
+}
 set new_insts [concat $new_insts $::inverters]
 puts "e1c: [llength $new_insts] cells added, [llength $new_flops] of them scan flip-flops"
 
@@ -285,8 +300,12 @@ foreach inst $new_insts {
     dict set new_set [$inst getName] 1
     dict set location [$inst getName] $start
 }
+dict for {name point} $::anchored {
+    dict set location $name $point
+}
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $new_insts {
+        if {[dict exists $::anchored [$inst getName]]} continue
         set xs 0
         set ys 0
         set count 0
@@ -323,10 +342,23 @@ foreach inst [$::block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# a site of padding on each side of the new cells leaves the router room at their pins among the
+# frozen cells; without it the routing of the edit took three times as many passes
+set_placement_padding -instances [get_cells {eco_* u_b1_code.eco_*}] -left 1 -right 1
 detailed_placement
 
 # frozen nets that the added logic reads
-# where the new loads would take a frozen net past the fanout limit, one buffer takes them
+# each reaches the new loads through one buffer beside its driver, so that the frozen paths on it
+# see one pin more and no new wire. the product gates and the read-back or2s sit in frozen
+# single-cycle paths and take the frozen nets directly, as do the register inverters
+set direct [dict create]
+foreach name {arm_chip_set_product arm_chip_next_product_n selected_product} {
+    dict set direct [[net_driver [dict get $::output_nets $name]] getInst] 1
+}
+foreach inst [concat $::inverters [lmap name [dict keys $::anchored] {$::block findInst $name}]] {
+    dict set direct $inst 1
+}
 set tap_count 0
 foreach net [$::block getNets] {
     set frozen_name [$net getName]
@@ -334,13 +366,14 @@ foreach net [$::block getNets] {
     set frozen_loads {}
     set eco_loads {}
     foreach iterm [net_loads $net] {
+        if {[dict exists $direct [$iterm getInst]]} continue
         if {[dict exists $::new_set [[$iterm getInst] getName]]} {
             lappend eco_loads $iterm
         } else {
             lappend frozen_loads $iterm
         }
     }
-    if {[llength $eco_loads] == 0 || [llength $frozen_loads] + [llength $eco_loads] <= $max_fanout} continue
+    if {[llength $eco_loads] == 0} continue
 
     # a full net gives the buffer one frozen load as well: its scan input, or else the load
     # with the most setup slack; antenna diodes stay with the net they protect
@@ -363,16 +396,15 @@ foreach net [$::block getNets] {
     set tap_net [odb::dbNet_create $::block eco_tap_net_$tap_count]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $tap_net
-    set xs 0
-    set ys 0
     foreach iterm $eco_loads {
-        set point [iterm_location $iterm]
-        incr xs [lindex $point 0]
-        incr ys [lindex $point 1]
         $iterm disconnect
         $iterm connect $tap_net
     }
-    $buffer setLocation [expr {$xs / [llength $eco_loads]}] [expr {$ys / [llength $eco_loads]}]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        error "e1c: frozen net $frozen_name has no driver"
+    }
+    $buffer setLocation {*}[iterm_location $driver]
     $buffer setPlacementStatus PLACED
     dict set ::new_set [$buffer getName] 1
     lappend new_insts $buffer
@@ -522,7 +554,7 @@ read_sdc constraints/channel_func.sdc
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_pins eco_gate_*/*] -digits 3
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -556,7 +588,7 @@ foreach inst $new_insts {
         }
     }
 }
-foreach iterm [concat {*}[dict values $moved_loads]] {
+foreach iterm [concat {*}[dict values $moved_loads] $moved_d_pins] {
     set net [$iterm getNet]
     dict set ::changed_nets [$net getName] $net
 }
@@ -566,6 +598,7 @@ foreach name {arm_chip_set selected_chip} {
 }
 set net [[$arm_next_inverter findITerm Y] getNet]
 dict set ::changed_nets [$net getName] $net
+
 set rewired 0
 dict for {name net} $::changed_nets {
     if {[$net getName] ne $name} continue
@@ -598,9 +631,12 @@ foreach inst [$::block getInsts] {
 foreach net $frozen_nets {
     $net setDoNotTouch true
 }
+# global-route parasitics read about 0.9 ns better than the routed edit's on the added logic, so
+# repair keeps that margin. pins are not swapped and gates are not cloned, since either would
+# move a pin on a frozen net
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.9 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -624,13 +660,14 @@ foreach net $frozen_nets {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_thread_count 8
-detailed_route -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(ECO_DIR)/e1c_route_drc.rpt -droute_end_iter 64 -verbose 1
 repair_routed_antennas
 check_placement -verbose
 check_antennas -report_file $::env(ECO_DIR)/e1c_antenna.rpt
 
 # frozen cells stay locked through routing and antenna repair, whose diodes would push them aside
-foreach inst [$::block getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
     if {[dict exists $frozen_status [$inst getName]]} {
         $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
     } elseif {![dict exists $new_set [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {

@@ -64,11 +64,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
+set_placement_padding -instances [get_cells {eco_* u_b1_code.eco_*}] -left 1 -right 1
 detailed_placement
 
 # nets of the new and resized cells

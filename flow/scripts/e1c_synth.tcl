@@ -15,8 +15,8 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # mapped for area
-# every path of the added logic runs between registers of the channel with several ns to spare,
-# so the smallest cover disturbs the frozen layout least
+# the added logic is written with its selects last, which sets its depth; mapping for delay gave
+# 45% more cells and no shorter path once the wires were counted
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_IOPad* sg13g2_dlygate*}
 set dont_use_options {}
 foreach cell $dont_use {
