@@ -69,7 +69,6 @@ repair_timing -hold -hold_margin 0.06
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
-set_placement_padding -instances [get_cells {eco_* u_b1_code.eco_*}] -left 1 -right 1
 detailed_placement
 
 # nets of the new and resized cells
