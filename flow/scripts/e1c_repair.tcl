@@ -66,6 +66,36 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06
+
+# frozen paths that the edit's wires slowed
+# the frozen gates on such a path abut their neighbours, so none can grow where it stands. a net
+# whose frozen driver is slow gets a buffer beside that driver instead, which takes all its loads;
+# the frozen cells stay as they are and where they are
+set dbu [$block getDbUnitsPerMicron]
+set path_buffers 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.8} continue
+        set driver [sta::sta_to_db_pin $pin]
+        set net [$driver getNet]
+        if {[$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [string match eco_* [[$driver getInst] getName]]} continue
+        set location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
+        set pinned [lmap iterm [$net getITerms] {$iterm getInst}]
+        $net setDoNotTouch false
+        foreach inst $pinned {
+            $inst setDoNotTouch false
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+            -buffer_name eco_path_buffer_$path_buffers
+        foreach inst $pinned {
+            $inst setDoNotTouch true
+        }
+        $net setDoNotTouch true
+        puts "e1c: [$net getName] buffered beside [[$driver getInst] getName]"
+        incr path_buffers
+    }
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
