@@ -207,7 +207,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - The added logic is its own netlist; one XOR enters the chip-select
        output, which had 4.4 ns of slack, and no frozen cell is replaced.
      - equivalence and timing of the revision
-     - open: equivalence passes, setup misses (run 20)
+     - passes (run 24)
    * - E3
      - A pending index formed against an old length runs past bit 24.
      - medium
@@ -222,7 +222,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - One term a bit at the read-data register's input; the goal counts
        frozen cells moved, removed and resized.
      - goal ``frozen_cells_changed``, ``+test=eco_registers``
-     - passes (run 20)
+     - passes (run 24)
    * - E5
      - New flip-flops find no site, no chain and no hold repair.
      - medium
@@ -230,7 +230,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        flip-flops stitched into the channel's chain, and hold is repaired on
        the new paths.
      - scan shift simulation, sign-off hold
-     - open: hold passes (run 20); scan shift not run
+     - passes: chains of 1,790 (channel) and 3,684 to 3,792 (top) flops, hold +0.068 ns (run 24)
    * - F1
      - The registered secondary chip and index are stale in the cycle after
        an arm, so an advance then would take the old index.
@@ -250,7 +250,7 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - Only the window gates of the arm chips take the products; the
        script checks each anchor's driver and loads.
      - equivalence of the revision
-     - passes (run 20)
+     - passes (run 24)
    * - F3
      - ``B1_SET_CHIP`` written while the arm waits differs from the
        prefetched chip.
@@ -264,23 +264,24 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - medium
      - It missed by 2.97 ns in the first edit; the arm's secondary chips
        and index are now registered every cycle, and the specification
-       says that an arm takes the registers of the cycle before it.
+       says that an arm takes the registers of the cycle before it. The
+       added logic forms its candidates in parallel and selects last.
      - sign-off timing of the revision
-     - open: -1.122 ns (run 20)
+     - passes: +0.057 ns (run 24)
    * - F5
      - The frozen netlist may have no net equal to the chip select.
      - medium
      - The net was found and the script checks it by its driver and its
        single load, the window gate.
      - equivalence of the revision
-     - passes (run 20)
+     - passes (run 24)
    * - F6
      - The budget lists added cells, not the frozen cells changed.
      - medium
      - The goal counts frozen cells moved, removed and resized against 5%
        of 12,283 (614); fillers are not counted by sign-off.
      - goal ``frozen_cells_changed``
-     - passes: 0 of 614 (run 20)
+     - passes: 0 of 614 (run 24)
    * - F7
      - Repair and antenna cells carry the tool's names, and repair may
        resize frozen cells.
@@ -289,28 +290,28 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        repair, routing and antenna repair; every new cell is renamed with
        the ``eco_`` prefix.
      - ``[frozen]`` of the revision
-     - passes (run 20)
+     - passes at the channel (run 24)
    * - F8
      - Chain growth was misstated, and shift-mode hold was not named.
      - low
      - Three chains pass through two channels each; lengths are stated in
        the run record, and shift mode is signed off.
      - scan shift simulation, shift-mode hold
-     - open: scan shift not run
+     - passes: three chains grow by 106 flops to 3,792 each, the fourth stays at 3,684 (run 24)
    * - F9
      - Reset and scan-enable loads of the new flip-flops were not planned.
      - low
      - Each flip-flop joins the nearest branch of the channel reset and of
        ``scan_en`` with fanout to spare.
      - electrical and recovery checks, scan shift simulation
-     - open: electrical passes (run 20); scan shift not run
+     - passes (run 24)
    * - F10
      - Top fill over the channel could clash with new routes.
      - medium
      - None needed: the top fills outside every channel, and the channel's
        own fill is laid again on the revised channel.
      - DRC and LVS of the revised chip
-     - open: channel DRC and LVS pass (run 20); the revised chip not run
+     - passes: DRC and LVS of the revised channel and chip (runs 24, 25)
    * - F11
      - The outcome of wide ``B1_SEC_LEN`` writes was unclear.
      - low
@@ -330,14 +331,14 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - low
      - They take the patched RTL's register names.
      - equivalence of the revision
-     - passes (run 20)
+     - passes (run 24)
    * - F14
      - New clock buffers one level down would clock the new flip-flops
        late.
      - low
      - No clock buffer is added; the flip-flops join existing leaves.
      - sign-off hold and clock checks
-     - passes: hold +0.068 ns, clocks pass (run 20)
+     - passes: hold +0.068 ns, clocks pass (run 24)
    * - F15
      - The plan named no tests.
      - low

@@ -361,3 +361,12 @@ equivalence, and a ``[frozen]`` table against the frozen final database.
 checks and gather the hand-off views of the revision into
 ``build/handoff/eco/``, with the same files as the frozen chip. The bonding
 list is the frozen one, built again from the frozen floorplan.
+
+The revised chip's top database is the frozen one, since the top's final
+step reads the frozen routed top with the channel abstract it was built
+with. Its hand-off views are therefore those of the frozen top with the
+revised channel's layout, netlist, parasitics and timing views. Sign-off
+does not accept that database against the frozen start, and finds the
+revised abstract's obstructions 1.44 um wider than the one inside it; both
+stand open in ``signoff/pending`` until the revised top is built from the
+frozen top's DEF and the revised abstract.

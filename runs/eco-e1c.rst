@@ -80,22 +80,20 @@ The second class is the read-back: the frozen read path into ``read_data``
 had 0.64 ns to spare, and its D pins now take an AND-OR term placed beside
 the new registers, away from the flip-flop.
 
-=============== ========== ========== ============ =====================
-edit            setup ns   hold ns    cause found  fix in the next edit
-=============== ========== ========== ============ =====================
-A               -2.968     +0.061     arm cone in a single-cycle path  arm chips registered
-B               -3.896     +0.061     new nets timed without wire; set registers inverted  estimates, inverters
-C               -3.753     +0.061     2 mm global-route detours  full global route with margins
-D, repaired     -1.122     +0.061     17 levels of x1 gates; read-back term far from its flip-flop  not made
-=============== ========== ========== ============ =====================
+=============== ========== ========== ======================================================= ==================================
+edit            setup ns   hold ns    cause found                                             fix in the next edit
+=============== ========== ========== ======================================================= ==================================
+A               -2.968     +0.061     arm cone in a single-cycle path                         arm chips registered
+B               -3.896     +0.061     new nets timed without wire; set registers inverted     estimates, inverters
+C               -3.753     +0.061     2 mm global-route detours                               full global route with margins
+D, repaired     -1.122     +0.061     17 levels of x1 gates; read-back term far from its flop selects last, or2 at the flip-flop
+=============== ========== ========== ======================================================= ==================================
 
-Not closed. The next step that the paths justify is to map the added logic
-for delay as the frozen channel is (its script gave 473 cells instead of
-395), to place each read-back term at its ``read_data`` flip-flop, and to
-split the arm's next-index logic over two registered cycles; the last
-changes the arm rule of the specification from the cycle before the arm to
-two cycles before it, and the bench with it. Hold, the frozen check and the
-5% goal are judged by the revision's sign-off run below.
+The next step that the paths justified was to shorten the added logic, to
+place each read-back term at its ``read_data`` flip-flop, and, failing
+those, to split the arm's next-index logic over two registered cycles.
+Edits E to G below did the first two, so the arm rule of the specification
+stands as it is.
 
 
 Run 20: sign-off of the revised channel
@@ -144,3 +142,206 @@ chains, flat timing, smp_clk, EM) and its hand-off views were not run; the
 chain lengths after the edit are therefore not yet measured (expected: the
 channel's chain 1,737 + 53 = 1,790 flip-flops, the three top chains through
 channels 3,684 + 106).
+
+
+Edits E to G: shorter logic, read-back at the flip-flops, routing
+------------------------------------------------------------------
+
+These edits ran on the frozen channel of run 22 (the same database as run
+16's), in a scratch tree with the scripts of the next commit, outside make.
+
+**Logic.** The added logic was rewritten so that every candidate index and
+secondary chip of an arm and of the entering chip is formed from the
+registers in parallel, and the chip-index compares select among them last.
+A step of the index then needs no adder ahead of the 25-to-1 select, since
+chip i + 1 is chip i of the code shifted by one. The function is the patched
+RTL's for every register value; a scratch equivalence run of the old and new
+added logic (Yosys ``equiv_make``, ``equiv_simple``, ``equiv_induct``, the
+registers paired by name) proved all 101 compared signals. Mapped for delay
+with the frozen channel's ABC script it took 564 cells against 385 mapped for
+area, with no shorter path in a timing run of the logic alone, so it stays
+mapped for area. Each read-back term now enters its ``read_data`` input
+through an added or2 that starts at the flip-flop and is never moved by the
+spreading of the other new cells.
+
+**Edit E** (logic mapped for delay, changed nets routed among the frozen
+wires): the detailed router came down to 2 violations on Metal2 after
+25 passes and then stood there, each pass over the whole channel taking
+about five minutes. It was stopped after about 80 minutes. The same edit
+mapped for area reached 0 violations after 27 passes (about 80 minutes)
+and then stopped on a script error in its last step, a stale block handle
+that the script now fetches again.
+
+**Edit F** (every signal net routed again from a fresh global route, the
+clock tree's wires kept): the router finished in 12 passes, but the frozen
+paths lost up to 1.24 ns, because the frozen channel's last repair had been
+fitted to its own wires:
+
+::
+
+    b1_code_word[18]$_DFF_PN0_/D   7.929   8.721   -0.792 (VIOLATED)   67 endpoints
+    _11695_/Y (sg13g2_nand2_1)  0.129 pF  slew 1.328   (a frozen x1 gate on a longer wire)
+
+Frozen cells may not be resized under the ``[frozen]`` table, so this way
+was dropped.
+
+**Edit G, first try** (changed nets only, a site of padding each side of
+every new cell): the router reached 0 violations in 16 passes (about 30
+minutes), padding having given it room at the new cells' pins. Extracted,
+setup missed by 0.088 ns at four endpoints and hold passed (+0.058 ns):
+
+::
+
+    u_b1_code.eco_arm_index_next[1]$_DFF_PN0_/D   8.074   8.162   -0.088 (VIOLATED)
+    b1_code_word[25]$_DFF_PN0_/D                  8.035   8.069   -0.034 (VIOLATED)
+    u_regs.read_data[10]$_DFFE_PN0P_/D            8.126   8.137   -0.011 (VIOLATED)
+
+The first path runs through new x1 gates on 40 to 90 fF (a nor3 with eight
+loads had a slew of 1.75 ns); global-route parasitics had put every path of
+the added logic above +0.9 ns, so the repair at global route did nothing.
+The second is frozen: against run 22 its launch register
+``cfg_addr_q[6]`` carried one more load and 27 fF more wire (+0.09 ns), its
+leaf of the clock tree one more flip-flop (+0.04 ns), and two frozen nets
+near the edit more coupling (+0.31 ns). The repair stage on the extracted
+edit then stopped with ODB-0372: ``repair_timing`` tried to swap the input
+pins of a read-back or2, which would move a pin on a frozen net.
+
+Fixes in the second try: every frozen net that the added logic reads reaches
+it through one buffer beside the net's driver (66 nets; the product gates,
+the read-back or2s and the register inverters keep their frozen nets), so a
+frozen path sees one pin more and no new wire; repair runs without pin swaps
+and gate cloning; repair at global route keeps a margin of 0.9 ns.
+
+**Run 23** (commit 9aa8ce7, ``make eco`` in the working checkout, whose
+frozen databases are run 22's): the edit routed as in the scratch tree, and
+its repair stage fixed the added logic (two cells upsized, 8 nets routed
+again). The frozen path stayed, since repair may not touch frozen cells.
+Sign-off of the revised channel, stopped after its first checks to make
+room for the next fix:
+
+::
+
+    OPEN  slack   41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.084357 ns, cfg_addr_q[6]$_DFF_PN0_/Q to
+          b1_code_word[25]$_DFF_PN0_/D; 2 of 3629 endpoints miss, by 0.1016 ns in all
+    PASS  frozen  6 of 6 items passed (clock_tree: frozen.except allows 53 changes)
+
+The frozen flow's final report on the same database read -0.084 ns, TNS
+-0.102 ns, hold +0.062 ns. On the failing path two frozen x1 gates drive
+their nets with slews of 1.26 and 0.89 ns (``_11692_``, a nor2 on 98 fF,
+and ``_11695_``, a nand2 on 74 fF). Neither can take the next size where it
+stands: each abuts its right-hand neighbour. The repair stage therefore
+buffers a frozen net on a failing frozen path, where its frozen driver's
+slew is above 0.8 ns, with a buf_4 beside the driver that takes every load.
+The frozen cells keep their sizes and places, and the channel's ``[frozen]``
+table does not keep the netlist. In the scratch tree this put two buffers on
+``cfg_addr_q[6]`` and ``_04831_``, and the extracted edit read setup
++0.057 ns and hold +0.062 ns.
+
+
+Run 24: the revision signed off at the channel
+----------------------------------------------
+
+Commit e11ff39 (the scripts of 5b12a75 and the pending list without the
+channel's slack row), ``make eco`` in the working checkout on run 22's
+frozen databases: the edit database of run 23 was kept, since its inputs
+had not changed, and the repair stage and every later stage ran again.
+Then ``signoff run`` with ``--record`` on both configurations. The repair
+stage buffered ``cfg_addr_q[6]`` and ``_04831_`` beside their frozen drivers
+and routed 22 nets again; the frozen flow's final report then read setup
++0.057 ns, hold +0.062 ns, TNS 0.
+
+``channel_eco``: **SIGNOFF PASS**, 30 checks.
+
+=================== ================================================================
+item                result
+=================== ================================================================
+slack               setup +0.057 ns (slow, func), hold +0.068 ns, every mode and corner
+frozen, goals       outline, pins, pin order, placement and clock tree unchanged but
+                    for the ``eco_`` cells (53 clock-tree changes allowed by
+                    ``except``); ``frozen_cells_changed`` 0 of 614; 518 cells added,
+                    1,103 nets with new wires
+equiv               the edited netlist against the resynthesized patched RTL
+bench, gatesim      15 bench items, 24 gate-level runs
+coverage, mutants   pass on the patched RTL
+drc, lvs, antenna   pass, 0 DRC markers
+power, ir           11.73 mW (run 22: 11.29 mW); drop 0.06%, within the channel's 1%
+=================== ================================================================
+
+============================ =========== =========== ===========
+figure                       run 20 (D)  run 23 (G)  run 24 (G)
+============================ =========== =========== ===========
+setup, slow corner (ns)      -1.122      -0.084      +0.057
+TNS (ns)                     -8.808      -0.102      0.000
+hold (ns)                    +0.068      +0.062      +0.068
+frozen cells changed         0           0           0
+cells added                  --          516         518
+============================ =========== =========== ===========
+
+``raindrop_eco``: SIGNOFF FAIL, 28 checks passed; open: ``routing`` (the
+tool row of the frozen chip); failed: ``frozen`` and ``macros``.
+
+=================== ================================================================
+item                result
+=================== ================================================================
+slack               setup +0.048 ns (slow, func), hold +0.054 ns (fast), both modes
+drc, lvs            pass on the chip's GDS with the revised channel's filled layout
+bench, gatesim      17 bench items; gate level passes
+coverage, mutants   pass on the patched RTL
+power, ir           120.3 mW (run 22: 117.7 mW); drop 0.64%, within the top's 2%
+levels, goals       pass, with the revised channel's run as its sign-off
+frozen              ERROR: the start database cannot be read, see below
+macros              FAIL: the channel abstract differs from the one in the layout
+=================== ================================================================
+
+Both failures have one cause. The top's final step in the revision's tree
+reads the frozen routed top, and that database carries the channel
+abstract that the top was built with, so the revised chip's top database is
+byte for byte the frozen one (``cmp`` of ``build/raindrop/final.odb`` and
+the revision's ``final.odb``). Sign-off refuses that database as the
+frozen start:
+
+::
+
+    ERROR frozen   error run: frozen.start is the final layout itself
+
+and the frozen DEF, the configuration's start, stops on the pad and
+bond-pad cells, whose LEFs the configuration does not load:
+
+::
+
+    [WARNING ODB-0092] error: unknown library cell referenced (bondpad_70x70) ...
+    [ERROR ODB-0421] DEF parser returns an error!
+
+The revised channel's abstract, written from its routed database, has its
+obstructions on Metal1 to TopMetal1 from x = 1.295 um instead of 2.735 um:
+
+::
+
+    FAIL  macros   fail lef/channel: 6 differences from the LEF that the layout was
+                   made with: the obstructions on Metal1, ... on Metal5 and 1 more
+
+Pins and size agree, and the chip's DRC, which reads the revised channel's
+layout itself, passes. The fix, not yet made, is to build the revised top
+from the frozen top's DEF and the revised channel abstract, so that its
+database carries the abstract it is signed off with and differs from the
+frozen start only in that cell. Both items stand in ``signoff/pending``.
+
+The revision's own checks (``make revision-own-checks``, after both sign-off
+runs) passed, and ``make revision-handoff`` built its views and bonding
+list in ``build/handoff/eco/``:
+
+=================== ================================================================
+check               result
+=================== ================================================================
+scan shift          channel chain 1,790 flip-flops (1,737 + 53); top chains 3,792,
+                    3,792, 3,792 (3,686 + 106 each) and 3,684, 0 mismatches
+flat timing         func slow setup +0.048 ns, func fast hold +0.054 ns; shift passes
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns (slow), as frozen
+utilization         52.18%, the frozen floorplans
+electromigration    12.7% (channel) and 41.2% (top) of the limit
+signal layers       no signal wire above Metal5 at either level
+=================== ================================================================
+
+Not run: ``signoff run --release`` on the four configurations, and a
+clean-checkout ``make signoff`` that includes the revision.

@@ -32,6 +32,10 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 19  0e7062a  both       make signoff, clean +0.048   0.000     +0.054    0        0     clean checkout, one make signoff; channel PASS, top open on the tool row only; own checks pass
 20  b41cdeb* E1C chan   sign-off FAIL       -1.122   -8.808    +0.068    0        0     E1C edit D repaired; slack fails, 27 checks pass; 0 frozen cells changed
 21  b41cdeb* E1C top    not counted         --       --        --        --       --    final step took a channel rebuilt by a make fault; stopped
+22  10397a1  both       make signoff frozen +0.048   0.000     +0.054    0        0     new machine, empty build; channel PASS, top open on the tool row only; stopped at the revision
+23  9aa8ce7  E1C chan   sign-off, stopped   -0.084   -0.102    +0.062    0        --    edit G, 516 cells added; a frozen path slowed by the edit's wires; 0 frozen cells changed
+24  e11ff39  E1C chan   sign-off PASS       +0.057   0.000     +0.068    0        0     edit G repaired; 518 cells added, 0 frozen cells changed; 30 checks pass
+25  e11ff39  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     run 24's revised chip; frozen and macros fail on the frozen abstract in the top database
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -44,5 +48,5 @@ Records:
   ``*`` marks scripts that differ from the commit, as the record says).
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
 * :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.
-* :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19.
-* :doc:`eco-e1c`: the E1C pilot revision, its edits A to D and runs 20 and 21.
+* :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
+* :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 25.

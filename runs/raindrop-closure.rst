@@ -241,3 +241,29 @@ utilization, EM     52.18%; 11.6% and 40.5% of the limit
 signal layers       no signal wire above Metal5 at either level
 hand-off            every view and the bonding list built
 =================== ============================================================
+
+Run 22: the frozen chip rebuilt on a new machine
+------------------------------------------------
+
+``make signoff`` was started at commit 10397a1 in a fresh checkout with an
+empty build folder on a machine that had none of the earlier builds. It
+built both levels from synthesis, ran their sign-off with ``--record``,
+the own checks and the hand-off views, and was stopped at the start of the
+revision's edit, whose scripts were being changed (see
+:doc:`eco-e1c`). The frozen part took about two hours. Every figure below
+equals run 19's, and ``runs/signoff.csv`` was left unchanged.
+
+=================== ============================================================
+item                result
+=================== ============================================================
+``channel``         SIGNOFF PASS, 28 checks (``lock`` included); setup +0.445 ns,
+                    hold +0.070 ns
+``raindrop``        SIGNOFF OPEN, 29 checks pass; open: ``routing`` (tool row);
+                    setup +0.048 ns, hold +0.054 ns
+flat timing         func slow setup +0.048, hold +0.054 (fast); shift passes
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns (slow)
+scan shift          channel 1,737 flops; top 4 chains of 3,684 to 3,686
+utilization, EM     52.18%; 11.6% and 40.5% of the limit
+signal layers       no signal wire above Metal5 at either level
+hand-off            every view and the bonding list built
+=================== ============================================================

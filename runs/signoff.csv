@@ -17,19 +17,19 @@ channel,wire_length_um,588432
 channel_eco,bench_cycles,254320
 channel_eco,bench_fifo_overflows,0
 channel_eco,bench_sample_rate_pct,100
-channel_eco,cell_area_um2,221148
+channel_eco,cell_area_um2,221950
 channel_eco,core_area_um2,360050
 channel_eco,die_area_um2,374928
 channel_eco,excepted_endpoints,0
 channel_eco,exceptions,4
 channel_eco,frozen_cells_changed,0
-channel_eco,hold_slack_ns,0.067693
+channel_eco,hold_slack_ns,0.068385
 channel_eco,period_ns,7.142
-channel_eco,power_mw,11.7267
-channel_eco,setup_slack_ns,-1.12162
+channel_eco,power_mw,11.7266
+channel_eco,setup_slack_ns,0.056742
 channel_eco,synth_cells,11531
 channel_eco,timed_endpoints,11000
-channel_eco,wire_length_um,653688
+channel_eco,wire_length_um,665232
 raindrop,bench_cycles,254320
 raindrop,bench_fifo_overflows,0
 raindrop,bench_sample_rate_pct,100
@@ -46,3 +46,19 @@ raindrop,setup_slack_ns,0.047737
 raindrop,synth_cells,26001
 raindrop,timed_endpoints,24358
 raindrop,wire_length_um,2.35297e+06
+raindrop_eco,bench_cycles,254320
+raindrop_eco,bench_fifo_overflows,0
+raindrop_eco,bench_sample_rate_pct,100
+raindrop_eco,cell_area_um2,544930
+raindrop_eco,core_area_um2,3.48487e+06
+raindrop_eco,die_area_um2,6.64608e+06
+raindrop_eco,excepted_endpoints,6448
+raindrop_eco,exceptions,28
+raindrop_eco,hold_slack_ns,0.05371
+raindrop_eco,max_delays_ns,54.284
+raindrop_eco,period_ns,7.142
+raindrop_eco,power_mw,120.344
+raindrop_eco,setup_slack_ns,0.047737
+raindrop_eco,synth_cells,26001
+raindrop_eco,timed_endpoints,24358
+raindrop_eco,wire_length_um,2.35297e+06

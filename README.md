@@ -14,7 +14,8 @@ and two 64x64 engine memories) and a 56-pad ring.
 
 The picture is the routed top level of run 17 (six channels as hardened
 blocks, the two engine SRAMs in the spine, pad ring), from `make
-image-raindrop`, reduced in size.
+image-raindrop`, reduced in size. The revised chip of run 24 has the same
+top database, so the picture shows it too.
 
 The specification is in `doc/` (reStructuredText): `doc/specification.rst`
 (the plan, floorplan and clocking), `doc/interface.rst` (ports, registers and
@@ -24,41 +25,50 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 ## Status
 
 The design is not signed off, and release 1.0 is not made yet. The frozen
-chip and the E1C pilot revision of the channel, built on it as an ECO,
-stand as below, each with the run and commit that its figures come from.
+chip and the E1C pilot revision, built on it as an ECO, stand as below,
+each with the run and commit that its figures come from.
 
-* **Frozen chip, run 19**: one `make signoff` from a clean checkout of
-  commit 0e7062a (empty build folder) rebuilt both levels bit for bit and
-  gave `channel` **SIGNOFF PASS** (27 checks) and `raindrop` SIGNOFF OPEN,
-  28 checks passed and only the tool row below open; every own check passed
-  and the hand-off views and bonding list were built.
+* **Frozen chip, run 22**: `make signoff` at commit 10397a1 in a fresh
+  checkout with an empty build folder, on a new machine, built both levels
+  and gave `channel` **SIGNOFF PASS** (28 checks) and `raindrop` SIGNOFF
+  OPEN, 29 checks passed and only the tool row below open; every own check
+  passed and the hand-off views and bonding list were built. Every figure
+  equals run 19's, a clean-checkout `make signoff` of commit 0e7062a. The
+  run was stopped at the revision's edit, whose scripts were then changed.
 * `raindrop:routing` is a tool row: sign-off counts the 28 signal ports that
   stand on the kit's bond pads (TopMetal2) as signal nets above Metal5,
   while the final database has no routed signal wire above Metal5 (own check
   `make signal-layers`). The locked `top_layer` limit, which counts ports,
   misstates the requirement that puts pad straps on the top metals.
-* **E1C pilot revision, run 20** (`make eco`, see `doc/integration.rst`,
-  section ECO flow; built in the working build folder, not yet from a clean
-  checkout): the edited channel passes equivalence against the
-  resynthesized patched RTL, the frozen check (no frozen cell moved, removed
-  or resized: goal 0 of 614), structure, crossings, bench, gate level, DRC,
-  LVS, antenna, grid, power, IR and electrical checks, and **misses setup by
-  1.122 ns** at the slow corner on the added logic's arm-index path and on
-  the read-back terms into `read_data` (`channel_eco:slack` in
-  `signoff/pending`; causes, the four edits and the next step in
-  `runs/eco-e1c.rst`). Its coverage and mutants pass at the channel
-  (after the configuration fix recorded there) and at the top, on the
-  patched RTL (`make revision-mutants`).
-* The revised chip (`signoff/raindrop_eco.toml`) has no valid run: run 21
-  took a channel that make had rebuilt from the frozen floorplan, was
-  stopped and is not counted, and the fault is fixed in `flow/eco.mk`. The
-  revision's own checks, hand-off views and `signoff run --release` were not
-  run. The frozen chip (run 19) is signed off but for the tool row; the
-  revision is open.
+* **E1C pilot revision, run 24** (`make eco` at commit e11ff39 on run 22's
+  frozen databases, in the working checkout; see `doc/integration.rst`,
+  section ECO flow, and `runs/eco-e1c.rst`): the revised channel
+  `channel_eco` is **SIGNOFF PASS** (30 checks): setup +0.057 ns, hold
+  +0.068 ns, no frozen cell moved, removed or resized (goal 0 of 614), 518
+  cells added, equivalence against the resynthesized patched RTL, DRC, LVS,
+  bench, gate level, coverage and mutants.
+* The revised chip `raindrop_eco` is SIGNOFF FAIL in run 25 (the same
+  working-checkout run as run 24): 28 checks
+  pass (setup +0.048 ns, hold +0.054 ns, DRC and LVS of the chip with the
+  revised channel, bench, gate level, coverage, mutants, IR, levels), the
+  tool row `routing` is open, and `frozen` and `macros` fail. The top's
+  final step read the frozen routed top, which carries the frozen channel
+  abstract, so the revised chip's top database is byte for byte the frozen
+  one: sign-off refuses it as the frozen start, and the revised abstract,
+  whose obstructions start 1.44 um further west, differs from the one inside
+  it. Both stand in `signoff/pending`; the fix is to build the revised top
+  from the frozen top DEF and the revised channel abstract.
+* The revision's own checks pass on runs 24 and 25 (scan shift through the
+  longer chains, flat timing, smp_clk, utilization, EM, signal layers), and
+  its hand-off views and bonding list are built (`make revision-handoff`).
+* Not yet run: a clean-checkout `make signoff` that includes the revision
+  (run 24 reused run 22's frozen databases and run 23's edit database, whose
+  inputs had not changed), and `signoff run --release` on the four
+  configurations.
 
 ![revised channel](runs/channel_eco_routed.png)
 
-The picture is the revised channel of run 20 (`make revision-channel`),
+The picture is the revised channel of run 24 (`make revision-channel`),
 reduced in size; the added cells sit among the frozen logic.
 
 | item | state | where |
@@ -79,6 +89,10 @@ reduced in size; the added cells sit among the frozen logic.
 | DC electromigration | passes: channel 11.6%, top 40.5% of the limit | `make electromigration`, runs 16 and 17 |
 | signal layers | passes: no routed signal wire above Metal5 at either level | `make signal-layers`, run 17 |
 | hand-off views | `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, bonding list) | `doc/integration.rst` |
+| E1C revision: bench, coverage, mutants on the patched RTL | pass at the channel (run 24) and at the top (`make revision-mutants`, CI) | `eco/` |
+| E1C revision of the channel | SIGNOFF PASS: setup +0.057 ns, hold +0.068 ns, 0 frozen cells changed | `make eco`, run 24 |
+| E1C revised chip | SIGNOFF FAIL: 28 checks pass; `frozen` and `macros` fail (pending rows), `routing` tool row | run 25 |
+| E1C own checks and hand-off | pass: scan shift (channel 1,790 flops; top 4 chains of 3,684 to 3,792), flat timing, smp_clk, utilization, EM, signal layers; views and bonding list built | `make revision-own-checks revision-handoff` |
 
 ## RTL freeze
 
@@ -96,29 +110,30 @@ specification, and the floorplan script keeps it for later changes.
 
 ## Targets and measured results
 
-Channel figures are sign-off's from run 16, top figures sign-off's or the own
-checks' from run 17 (`runs/index.rst`); run 19, one clean `make signoff` of
-commit 0e7062a, reproduced them exactly. The revision's figures are in
-`runs/eco-e1c.rst` (run 20). All are at the specification's
-uncertainties with 5% derates and extracted parasitics.
+Figures are sign-off's or the own checks', at the specification's
+uncertainties with 5% derates and extracted parasitics. The frozen chip's
+come from run 22 (commit 10397a1), which reproduced runs 16 to 19 exactly;
+the revision's from runs 24 and 25 (commit e11ff39, one working-checkout run). `runs/index.rst` lists every
+run.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.048 ns (slow corner) | met |
-| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.054 ns in both modes (run 18) | met |
-| strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.28 ns, hold +1.357 / +0.620 / +0.255 ns (slow, typ, fast) | met |
-| sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | bench passes |
-| FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | bench passes |
-| tracking latency | 20 core cycles at most | 16 cycles, specified and matched by the model bit for bit | bench passes |
-| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.095 to 1.253 ns, skew 0.158 ns (slow); 0.468 to 0.532 ns (fast) | met |
-| starting utilization | 52%, square core | 52.18%, core 1,866.24 x 1,867.32 um (frozen outline) | met |
-| die | core-limited with seal ring and fill | 2,578 um square, 6,646,084 um2 against 6,646,100; sealed and filled, DRC passes | met |
-| signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only; ports on the bond pads' TopMetal2 | tool row open |
-| slew, capacitance, fanout | Liberty limits | both levels within the limits (runs 16 and 18) | met |
-| static IR drop | 3% (1% channel, 2% top) | sign-off's ir passes at both levels | met |
-| DC electromigration | technology limits | 11.6% (channel), 40.5% (top) of the limit | met |
-| power, workload | none set | 117.7 mW: top 50.0 mW and six channels of 11.3 mW (typical corner) | measured |
-| cells | about 31,000 (ceilings 20,000 a channel, 44,000 top) | 26,001 top + 6 x 10,952 channel (synthesized) | within the ceilings |
+| target | specification | frozen chip, run 22 | E1C revision, runs 24 and 25 | state |
+|---|---|---|---|---|
+| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.048 ns (slow corner) | channel +0.057 ns; top +0.048 ns | met |
+| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.054 ns | channel +0.068 ns; top +0.054 ns | met |
+| strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.28 ns, hold +1.357 / +0.620 / +0.255 ns (slow, typ, fast) | setup +4.279 ns, hold +1.356 / +0.620 / +0.246 ns (flow's final report) | met |
+| sustained sample rate | 99.9% at least | 100.000% (`bench_sample_rate_pct`) | 100% | bench passes |
+| FIFO overflows in the workload | 0 | 0 (`bench_fifo_overflows`) | 0 | bench passes |
+| tracking latency | 20 core cycles at most | 16 cycles, matched by the model bit for bit | unchanged | bench passes |
+| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.095 to 1.253 ns, skew 0.158 ns (slow) | 1.095 to 1.253 ns, skew 0.158 ns (slow) | met |
+| starting utilization | 52%, square core | 52.18%, core 1,866.24 x 1,867.32 um | same floorplans | met |
+| die | core-limited with seal ring and fill | 2,578 um square; sealed and filled, DRC passes | same top layout | met; chip DRC passes with the revised channel (run 24) |
+| signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only; ports on the bond pads' TopMetal2 | wires on Metal1 to Metal5 only (own check); ports as frozen | tool row open |
+| slew, capacitance, fanout | Liberty limits | within the limits at both levels | within the limits at both levels | met |
+| static IR drop | 3% (1% channel, 2% top) | channel 0.06%, top 0.63% | channel 0.06%; top 0.64% | met |
+| DC electromigration | technology limits | 11.6% (channel), 40.5% (top) of the limit | 12.7% (channel), 41.2% (top) of the limit | met |
+| frozen cells changed by the ECO | under 5% (614 of 12,283) | -- | 0 (518 cells added) | met |
+| power, workload | none set | 117.7 mW: six channels of 11.3 mW (typical corner) | channel 11.73 mW; chip 120.3 mW | measured |
+| cells | about 31,000 (ceilings 20,000 a channel, 44,000 top) | 26,001 top + 6 x 10,952 channel (synthesized) | channel 11,531 synthesized (patched RTL) | within the ceilings |
 
 ## Use
 
