@@ -352,7 +352,9 @@ revision from them:
 5. The frozen final, extraction, fill, view and picture steps then run
    unchanged in the revision's tree, and so do the top's final step,
    stream, seal ring and fill with the revised channel. The top's routed
-   database is the frozen one.
+   database is the frozen one, in which ``flow/scripts/e1c_top.tcl`` puts
+   the revised channel abstract in place of the frozen one on each channel
+   instance where it stands.
 
 ``signoff/channel_eco.toml`` and ``signoff/raindrop_eco.toml`` hold the same
 limits as the frozen levels, the resynthesized patched RTL for
@@ -362,11 +364,7 @@ checks and gather the hand-off views of the revision into
 ``build/handoff/eco/``, with the same files as the frozen chip. The bonding
 list is the frozen one, built again from the frozen floorplan.
 
-The revised chip's top database is the frozen one, since the top's final
-step reads the frozen routed top with the channel abstract it was built
-with. Its hand-off views are therefore those of the frozen top with the
-revised channel's layout, netlist, parasitics and timing views. Sign-off
-does not accept that database against the frozen start, and finds the
-revised abstract's obstructions 1.44 um wider than the one inside it; both
-stand open in ``signoff/pending`` until the revised top is built from the
-frozen top's DEF and the revised abstract.
+The revised chip's top layout is the frozen one. Its database differs from
+the frozen chip's only in the channel abstract, whose obstructions start
+1.44 um further west, and its hand-off views are those of the frozen top
+with the revised channel's layout, netlist, parasitics and timing views.

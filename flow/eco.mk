@@ -84,10 +84,20 @@ ECO_FROZEN_STAGES := -o build/channel/8_eco.odb -o build/channel/1_floorplan.odb
 	-o build/raindrop/7_eco.odb -o build/raindrop/1_floorplan.odb
 
 # the chip with the revised channel
-# the top's routed database is the frozen one; its final step, extraction, corner reports,
-# stream, seal ring and fill run again with the revised channel's views and layout
-$(ECO_RAINDROP_DIR)/7_eco.odb: $(RAINDROP_DIR)/7_eco.odb | $(ECO_TREE)/sources.done
-	ln -sfn $(CURDIR)/$< $@
+# the top's routed database is the frozen one with the revised channel abstract in place of the
+# frozen one; its final step, extraction, corner reports, stream, seal ring and fill run again
+# with the revised channel's views and layout
+$(ECO_RAINDROP_DIR)/top.stamp: content-stamps $(RAINDROP_DIR)/7_eco.odb $(ECO_CHANNEL_DIR)/channel.lef flow/scripts/e1c_top.tcl
+	$(stamp)
+
+$(ECO_RAINDROP_DIR)/7_eco.odb: export FROZEN_TOP_DB = $(RAINDROP_DIR)/7_eco.odb
+$(ECO_RAINDROP_DIR)/7_eco.odb: export REVISED_LEF = $(ECO_CHANNEL_DIR)/channel_e1c.lef
+$(ECO_RAINDROP_DIR)/7_eco.odb: export REVISED_TOP_DB = $@
+$(ECO_RAINDROP_DIR)/7_eco.odb: $(ECO_RAINDROP_DIR)/top.stamp | $(ECO_TREE)/sources.done
+	rm -f $@
+	cp $(ECO_CHANNEL_DIR)/channel.lef $(ECO_CHANNEL_DIR)/channel_e1c.lef
+	$(call run_openroad,flow/scripts/e1c_top.tcl,$(ECO_RAINDROP_DIR)/top.log)
+	@grep -E "^e1c:" $(ECO_RAINDROP_DIR)/top.log
 
 $(ECO_RAINDROP_DIR)/1_floorplan.odb: $(RAINDROP_DIR)/1_floorplan.odb | $(ECO_TREE)/sources.done
 	ln -sfn $(CURDIR)/$< $@

@@ -345,3 +345,26 @@ signal layers       no signal wire above Metal5 at either level
 
 Not run: ``signoff run --release`` on the four configurations, and a
 clean-checkout ``make signoff`` that includes the revision.
+
+
+Run 26: the revised chip with the revised abstract
+--------------------------------------------------
+
+The fix of run 25 was made: ``flow/scripts/e1c_top.tcl`` reads the frozen
+routed top, reads the revised channel abstract under a library of its own
+and puts it on the six channel instances where they stand; the top's final
+step, stream, seal ring and fill then ran again in the revision's tree
+(``make revision-raindrop``), and the revised chip was signed off again with
+``--record``, followed by the revision's own checks and hand-off. The two
+pending rows of run 25 were removed before the run, since a ``--only
+frozen`` run on the new database had passed all six kept items.
+
+Run 26 (commit of this record): ``raindrop_eco`` SIGNOFF FAIL, with
+``frozen`` now passing all six kept items (netlist, outline, pins, pin
+order, placement and clock tree against the frozen final database) and
+``macros`` still failing with the same six differences. odb keeps the
+frozen abstract's library beside the revised one, and a lookup of the
+channel master by name finds the frozen one first. Every other check passed
+as in run 25 (slack, DRC, LVS, bench, gate level, coverage, mutants, IR).
+The next commit removes the frozen library once every channel instance has
+the revised master, which a scratch read-back of the database confirmed.

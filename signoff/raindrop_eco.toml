@@ -228,10 +228,8 @@ files = [
 plusargs = ["+test=reset_min +seed=1", "+test=reset_min +seed=2", "+test=fifo_overflow", "+test=fifo_underflow", "+test=pps_tag", "+test=timebase"]
 
 # the frozen chip
-# the top's netlist and layout are unchanged; only the channel's views and layout differ. the
-# frozen layout is given as its DEF, since sign-off takes a start equal to the final database
-# as no start at all
+# the top's netlist and layout are unchanged; only the channel's abstract, views and layout differ
 [frozen]
-start = "build/raindrop/final.def"
+start = "build/raindrop/final.odb"
 keep = ["netlist", "outline", "pins", "pin_order", "placement", "clock_tree"]
 reason = "the revision changes the channel only"

@@ -47,17 +47,16 @@ each with the run and commit that its figures come from.
   +0.068 ns, no frozen cell moved, removed or resized (goal 0 of 614), 518
   cells added, equivalence against the resynthesized patched RTL, DRC, LVS,
   bench, gate level, coverage and mutants.
-* The revised chip `raindrop_eco` is SIGNOFF FAIL in run 25 (the same
-  working-checkout run as run 24): 28 checks
-  pass (setup +0.048 ns, hold +0.054 ns, DRC and LVS of the chip with the
-  revised channel, bench, gate level, coverage, mutants, IR, levels), the
-  tool row `routing` is open, and `frozen` and `macros` fail. The top's
-  final step read the frozen routed top, which carries the frozen channel
-  abstract, so the revised chip's top database is byte for byte the frozen
-  one: sign-off refuses it as the frozen start, and the revised abstract,
-  whose obstructions start 1.44 um further west, differs from the one inside
-  it. Both stand in `signoff/pending`; the fix is to build the revised top
-  from the frozen top DEF and the revised channel abstract.
+* The revised chip `raindrop_eco`: in run 25 its top database was byte for
+  byte the frozen one (the top's final step read the frozen routed top with
+  the frozen channel abstract), so `frozen` and `macros` failed. The
+  revision's top now takes the revised channel abstract on each channel
+  instance where it stands (`flow/scripts/e1c_top.tcl`). Run 26: SIGNOFF
+  FAIL, 29 checks pass (setup +0.048 ns, hold +0.054 ns, the frozen check
+  against the frozen top, DRC and LVS of the chip with the revised channel,
+  bench, gate level, coverage, mutants, IR, levels), the tool row `routing`
+  is open and `macros` fails, because the frozen abstract's library stayed
+  in the database beside the revised one (pending row, with its fix).
 * The revision's own checks pass on runs 24 and 25 (scan shift through the
   longer chains, flat timing, smp_clk, utilization, EM, signal layers), and
   its hand-off views and bonding list are built (`make revision-handoff`).
@@ -91,7 +90,7 @@ reduced in size; the added cells sit among the frozen logic.
 | hand-off views | `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, bonding list) | `doc/integration.rst` |
 | E1C revision: bench, coverage, mutants on the patched RTL | pass at the channel (run 24) and at the top (`make revision-mutants`, CI) | `eco/` |
 | E1C revision of the channel | SIGNOFF PASS: setup +0.057 ns, hold +0.068 ns, 0 frozen cells changed | `make eco`, run 24 |
-| E1C revised chip | SIGNOFF FAIL: 28 checks pass; `frozen` and `macros` fail (pending rows), `routing` tool row | run 25 |
+| E1C revised chip | SIGNOFF FAIL: 29 checks pass; `macros` fails (pending row), `routing` tool row | run 26 |
 | E1C own checks and hand-off | pass: scan shift (channel 1,790 flops; top 4 chains of 3,684 to 3,792), flat timing, smp_clk, utilization, EM, signal layers; views and bonding list built | `make revision-own-checks revision-handoff` |
 
 ## RTL freeze
