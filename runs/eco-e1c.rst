@@ -359,7 +359,7 @@ step, stream, seal ring and fill then ran again in the revision's tree
 pending rows of run 25 were removed before the run, since a ``--only
 frozen`` run on the new database had passed all six kept items.
 
-Run 26 (commit of this record): ``raindrop_eco`` SIGNOFF FAIL, with
+Run 26 (commit c9261ba): ``raindrop_eco`` SIGNOFF FAIL, with
 ``frozen`` now passing all six kept items (netlist, outline, pins, pin
 order, placement and clock tree against the frozen final database) and
 ``macros`` still failing with the same six differences. odb keeps the
