@@ -23,4 +23,7 @@ if {$count != 6} {
     error "e1c: $count channel instances found, 6 expected"
 }
 puts "e1c: $count channels take the revised abstract"
+
+# the frozen abstract goes, or a lookup of the channel master by name would still find it
+odb::dbLib_destroy [$frozen_master getLib]
 write_db $::env(REVISED_TOP_DB)
