@@ -36,7 +36,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 23  9aa8ce7  E1C chan   sign-off, stopped   -0.084   -0.102    +0.062    0        --    edit G, 516 cells added; a frozen path slowed by the edit's wires; 0 frozen cells changed
 24  e11ff39  E1C chan   sign-off PASS       +0.057   0.000     +0.068    0        0     edit G repaired; 518 cells added, 0 frozen cells changed; 30 checks pass
 25  e11ff39  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     run 24's revised chip; frozen and macros fail on the frozen abstract in the top database
-26  c9261ba  E1C top     sign-off FAIL       +0.048   0.000     +0.054    0        0     revised abstract on the frozen top; frozen passes, macros fails on the frozen library left in the database
+26  c9261ba  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     revised abstract on the frozen top; frozen passes, macros fails on the frozen library left in the database
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
