@@ -368,3 +368,22 @@ channel master by name finds the frozen one first. Every other check passed
 as in run 25 (slack, DRC, LVS, bench, gate level, coverage, mutants, IR).
 The next commit removes the frozen library once every channel instance has
 the revised master, which a scratch read-back of the database confirmed.
+
+Run 27 (commit 2477899, the same steps as run 26 with the frozen library
+removed): ``raindrop_eco`` passes ``frozen`` (6 items) and ``macros`` (11
+items, the channel abstract now the revised one) with every other check of
+run 26; only the tool row ``routing`` stays open. The verdict is SIGNOFF OPEN, 30 checks passed:
+
+::
+
+    SIGNOFF OPEN raindrop_eco (not signed off): 30 passed; open: routing; not applicable:
+    rebuilt, faults, record
+
+The revision now stands where the frozen chip stands: the channel signed off,
+the chip open on the tool row alone.
+
+The revision's own checks and hand-off ran again after run 27 and passed
+with the figures of the table above (scan chains 1,790 and 3,684 to 3,792,
+flat timing, smp_clk, utilization, EM 12.7% and 41.2%, signal layers).
+``signoff run --release`` on ``channel`` gave SIGNOFF PASS (29 checks);
+the one on ``channel_eco`` had not finished when this record was written.

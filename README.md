@@ -47,23 +47,24 @@ each with the run and commit that its figures come from.
   +0.068 ns, no frozen cell moved, removed or resized (goal 0 of 614), 518
   cells added, equivalence against the resynthesized patched RTL, DRC, LVS,
   bench, gate level, coverage and mutants.
-* The revised chip `raindrop_eco`: in run 25 its top database was byte for
-  byte the frozen one (the top's final step read the frozen routed top with
-  the frozen channel abstract), so `frozen` and `macros` failed. The
-  revision's top now takes the revised channel abstract on each channel
-  instance where it stands (`flow/scripts/e1c_top.tcl`). Run 26: SIGNOFF
-  FAIL, 29 checks pass (setup +0.048 ns, hold +0.054 ns, the frozen check
-  against the frozen top, DRC and LVS of the chip with the revised channel,
-  bench, gate level, coverage, mutants, IR, levels), the tool row `routing`
-  is open and `macros` fails, because the frozen abstract's library stayed
-  in the database beside the revised one (pending row, with its fix).
-* The revision's own checks pass on runs 24 and 25 (scan shift through the
+* **Revised chip, run 27** (commit 2477899, the same working checkout):
+  `raindrop_eco` SIGNOFF OPEN, 30 checks passed and only the tool row
+  `raindrop_eco:routing` open: setup +0.048 ns, hold +0.054 ns, the frozen
+  check against the frozen top (netlist, outline, pins, pin order,
+  placement, clock tree), the revised channel abstract, DRC and LVS of the
+  chip with the revised channel, bench, gate level, coverage, mutants, IR.
+  The revision's top is the frozen routed top with the revised channel
+  abstract on each channel where it stands (`flow/scripts/e1c_top.tcl`);
+  runs 25 and 26 failed on the way there (`runs/eco-e1c.rst`).
+* The revision's own checks pass on runs 24, 25 and 27 (scan shift through the
   longer chains, flat timing, smp_clk, utilization, EM, signal layers), and
   its hand-off views and bonding list are built (`make revision-handoff`).
+* `signoff run --release`: `channel` SIGNOFF PASS (29 checks, after run
+  22); `channel_eco` started after run 24 and not finished when this was written (no verdict recorded); `raindrop` and `raindrop_eco` not run,
+  since a release allows no open item and their tool row stands open.
 * Not yet run: a clean-checkout `make signoff` that includes the revision
-  (run 24 reused run 22's frozen databases and run 23's edit database, whose
-  inputs had not changed), and `signoff run --release` on the four
-  configurations.
+  (runs 24 to 27 reused run 22's frozen databases and run 23's edit
+  database, whose inputs had not changed).
 
 ![revised channel](runs/channel_eco_routed.png)
 
@@ -90,7 +91,7 @@ reduced in size; the added cells sit among the frozen logic.
 | hand-off views | `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, bonding list) | `doc/integration.rst` |
 | E1C revision: bench, coverage, mutants on the patched RTL | pass at the channel (run 24) and at the top (`make revision-mutants`, CI) | `eco/` |
 | E1C revision of the channel | SIGNOFF PASS: setup +0.057 ns, hold +0.068 ns, 0 frozen cells changed | `make eco`, run 24 |
-| E1C revised chip | SIGNOFF FAIL: 29 checks pass; `macros` fails (pending row), `routing` tool row | run 26 |
+| E1C revised chip | SIGNOFF OPEN: 30 checks pass, only the `routing` tool row open | run 27 |
 | E1C own checks and hand-off | pass: scan shift (channel 1,790 flops; top 4 chains of 3,684 to 3,792), flat timing, smp_clk, utilization, EM, signal layers; views and bonding list built | `make revision-own-checks revision-handoff` |
 
 ## RTL freeze
@@ -112,10 +113,10 @@ specification, and the floorplan script keeps it for later changes.
 Figures are sign-off's or the own checks', at the specification's
 uncertainties with 5% derates and extracted parasitics. The frozen chip's
 come from run 22 (commit 10397a1), which reproduced runs 16 to 19 exactly;
-the revision's from runs 24 and 25 (commit e11ff39, one working-checkout run). `runs/index.rst` lists every
+the revision's from runs 24 (channel, commit e11ff39) and 27 (chip, commit 2477899), in the working checkout. `runs/index.rst` lists every
 run.
 
-| target | specification | frozen chip, run 22 | E1C revision, runs 24 and 25 | state |
+| target | specification | frozen chip, run 22 | E1C revision, runs 24 and 27 | state |
 |---|---|---|---|---|
 | core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.048 ns (slow corner) | channel +0.057 ns; top +0.048 ns | met |
 | hold, slow and fast corners | no violation | channel +0.070 ns; top +0.054 ns | channel +0.068 ns; top +0.054 ns | met |
