@@ -37,7 +37,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 24  e11ff39  E1C chan   sign-off PASS       +0.057   0.000     +0.068    0        0     edit G repaired; 518 cells added, 0 frozen cells changed; 30 checks pass
 25  e11ff39  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     run 24's revised chip; frozen and macros fail on the frozen abstract in the top database
 26  c9261ba  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     revised abstract on the frozen top; frozen passes, macros fails on the frozen library left in the database
-27  2477899  E1C top    sign-off, tool row +0.048   0.000     +0.054    0        0     frozen abstract library removed; frozen and macros pass; open on the tool row only
+27  2477899  E1C top    sign-off, tool row  +0.048   0.000     +0.054    0        0     frozen abstract library removed; frozen and macros pass; open on the tool row only
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
