@@ -386,4 +386,5 @@ The revision's own checks and hand-off ran again after run 27 and passed
 with the figures of the table above (scan chains 1,790 and 3,684 to 3,792,
 flat timing, smp_clk, utilization, EM 12.7% and 41.2%, signal layers).
 ``signoff run --release`` on ``channel`` gave SIGNOFF PASS (29 checks);
-the one on ``channel_eco`` had not finished when this record was written.
+the one on ``channel_eco`` gave SIGNOFF PASS (31 checks). Neither was run
+on ``raindrop`` or ``raindrop_eco``, whose tool row stands open.

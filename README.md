@@ -60,7 +60,7 @@ each with the run and commit that its figures come from.
   longer chains, flat timing, smp_clk, utilization, EM, signal layers), and
   its hand-off views and bonding list are built (`make revision-handoff`).
 * `signoff run --release`: `channel` SIGNOFF PASS (29 checks, after run
-  22); `channel_eco` started after run 24 and not finished when this was written (no verdict recorded); `raindrop` and `raindrop_eco` not run,
+  22); `channel_eco` SIGNOFF PASS (31 checks, after run 24); `raindrop` and `raindrop_eco` not run,
   since a release allows no open item and their tool row stands open.
 * Not yet run: a clean-checkout `make signoff` that includes the revision
   (runs 24 to 27 reused run 22's frozen databases and run 23's edit
