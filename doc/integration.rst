@@ -368,3 +368,15 @@ The revised chip's top layout is the frozen one. Its database differs from
 the frozen chip's only in the channel abstract, whose obstructions start
 1.44 um further west, and its hand-off views are those of the frozen top
 with the revised channel's layout, netlist, parasitics and timing views.
+
+Open items
+----------
+
+Both chips are handed over from their best routed databases, and neither is
+signed off at the chip level. Sign-off of ``raindrop`` and ``raindrop_eco``
+stays open on one item of its routing check, which counts a signal net as
+routed above Metal5 when its chip port stands on a bond pad. The 28 signal
+ports of the chip lie on the kit's bond pads, which are TopMetal2, while no
+routed signal wire lies above Metal5 (own check ``make signal-layers``). The
+item is listed in ``signoff/pending`` as a fault of the command. Everything
+else in both chips' sign-off passes, and both channels are signed off.

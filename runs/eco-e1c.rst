@@ -278,6 +278,11 @@ frozen cells changed         0           0           0
 cells added                  --          516         518
 ============================ =========== =========== ===========
 
+.. image:: channel_eco_routed.png
+
+The revised channel of run 24 (``make revision-channel``), reduced in size.
+The added cells sit among the frozen logic.
+
 ``raindrop_eco``: SIGNOFF FAIL, 28 checks passed; open: ``routing`` (the
 tool row of the frozen chip); failed: ``frozen`` and ``macros``.
 

@@ -38,6 +38,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 25  e11ff39  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     run 24's revised chip; frozen and macros fail on the frozen abstract in the top database
 26  c9261ba  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     revised abstract on the frozen top; frozen passes, macros fails on the frozen library left in the database
 27  2477899  E1C top    sign-off, tool row  +0.048   0.000     +0.054    0        0     frozen abstract library removed; frozen and macros pass; open on the tool row only
+28  e3b334e  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0: clean clone, empty build, both chips; channels PASS, chips open on the tool row only; own checks, hand-off pass
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -51,4 +52,5 @@ Records:
 * :doc:`own-checks`: the project's own checks and the bad inputs that made each fail once.
 * :doc:`fill`: fill density of the routed channel and chip, and the fill rules that the PDK's DRC found.
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
-* :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 25.
+* :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 27.
+* :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.

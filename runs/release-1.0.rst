@@ -1,0 +1,99 @@
+Release 1.0
+===========
+
+Release 1.0 is the frozen chip and its E1C pilot revision as run 28 built
+them. Run 28 is ``make signoff`` at commit e3b334e in a fresh clone of the
+repository with an empty build folder. It rebuilt the frozen channel and
+top from synthesis, signed them off with ``--record``, ran the own checks
+and the hand-off, then built the revision (``make eco``), signed off both
+revised levels and ran the revision's own checks and hand-off. The frozen
+part took 2 hours 11 minutes and the revision 1 hour 28 minutes, on 4 threads
+a tool.
+
+Run 28
+------
+
+=================== ====================================== ======================================
+item                frozen chip                            E1C revision
+=================== ====================================== ======================================
+channel             SIGNOFF PASS, 28 checks; setup         SIGNOFF PASS, 30 checks; setup
+                    +0.445 ns, hold +0.070 ns              +0.057 ns, hold +0.068 ns; 0 of 614
+                                                           frozen cells changed, 518 added
+chip                SIGNOFF OPEN, 29 checks pass; open:    SIGNOFF OPEN, 30 checks pass; open:
+                    ``routing`` (tool row); setup          ``routing`` (tool row); setup
+                    +0.048 ns, hold +0.054 ns              +0.048 ns, hold +0.054 ns
+flat timing         func setup +0.048 ns, hold +0.054 ns   the same
+                    (fast); shift hold +0.054 ns
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns       the same
+scan shift          channel 1,737 flops; top 4 chains of   channel 1,790 flops; top 4 chains of
+                    3,684 to 3,686                         3,684 to 3,792
+utilization         52.18%                                 52.18%
+electromigration    11.6% (channel), 40.5% (top) of the    12.7% (channel), 41.2% (top) of the
+                    limit                                  limit
+signal layers       no signal wire above Metal5            no signal wire above Metal5
+hand-off            every view and the bonding list        every view and the bonding list,
+                                                           which equals the frozen chip's
+=================== ====================================== ======================================
+
+``make signoff`` ended with status 0, and ``runs/signoff.csv`` was left
+unchanged by ``--record``. The frozen chip's layouts, DEF and fast channel
+view are byte-identical to run 22's (SHA-256 compared), and so are the
+revised channel's DEF and GDS and the revised chip's GDS to those of runs 24
+and 27, which were built in the working checkout on run 22's databases.
+Every sign-off figure equals those runs'. The revised chip's power is 120.3
+mW and its IR drop 0.64%, against 117.7 mW and 0.63% for the frozen chip.
+
+Release runs
+------------
+
+``signoff run --release`` was run on each configuration. ``channel`` and
+``channel_eco`` were run on run 22's and run 24's databases, which run 28
+rebuilt unchanged, and ``raindrop`` and ``raindrop_eco`` on run 22's and run
+27's.
+
+================ ================================================================
+configuration    verdict
+================ ================================================================
+``channel``      SIGNOFF PASS, 29 checks
+``channel_eco``  SIGNOFF PASS, 31 checks
+``raindrop``     SIGNOFF FAIL: 30 checks pass, ``routing`` fails on ``top_layer``
+``raindrop_eco`` SIGNOFF FAIL: 31 checks pass, ``routing`` fails on ``top_layer``
+================ ================================================================
+
+A release run allows no open item, so the tool row ``routing`` fails both
+chips there. The requirements let a fault of the command stand with its
+figure and cause, and the release goes on from these databases. Neither
+chip is signed off.
+
+The tool row again
+------------------
+
+``signoff run signoff/raindrop.toml --only routing`` with signoff 1.6d on
+run 22's top gave the same result as earlier versions:
+
+::
+
+    fail top_layer: 28 nets above Metal5: core_clk on TopMetal2 at 105.000 1486.000 um,
+    irq on TopMetal2 at 2473.000 1352.000 um, pps_in on TopMetal2 at 105.000 414.000 um ...
+    pass opens: 0 of 31220 signal nets open
+    figures: ... wire_length_TopMetal1_um=0 wire_length_TopMetal2_um=0
+
+The 28 nets are those of the signal pads, whose chip ports stand on the
+kit's bond pads. No signal wire is routed on TopMetal1 or TopMetal2, and own
+check ``make signal-layers`` stands in.
+
+Antenna probe at the chip
+-------------------------
+
+The channel abstract carries no antenna data, so sign-off's antenna check
+at the top cannot see the gates behind a channel's inputs, and the kit's
+antenna deck counts a diode that only a higher metal joins. The kit's deck
+was therefore run on the revised chip's final GDS of run 27 in a copy that
+counts a diode only from the layer at which it joins the net (KLayout, 13
+minutes). It reported no violation. With the 1,110 diodes of the top cell
+removed from a copy of the same GDS, the same deck reported 914 items
+(ratios above 200 on Metal2 to TopMetal2, 194 on each layer from Metal4
+up), so the probe sees the
+nets that the top's diodes protect. The probe was not run on the frozen
+chip's GDS, whose top cell and diodes are the same. It is not part of
+``make signoff``.
