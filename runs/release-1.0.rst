@@ -91,8 +91,8 @@ antenna deck counts a diode that only a higher metal joins. The kit's deck
 was therefore run on the revised chip's final GDS of run 27 in a copy that
 counts a diode only from the layer at which it joins the net (KLayout, 13
 minutes). It reported no violation, and neither did it on the frozen
-chip's final GDS of run 28. With the 1,110 diodes of the top cell
-removed from a copy of the same GDS, the same deck reported 914 items
+chip's final GDS of run 28. With the 1,110 diodes of the top cell removed
+from a copy of the revised chip's GDS, the same deck reported 914 items
 (ratios above 200 on Metal2 to TopMetal2, 194 on each layer from Metal4
-up), so the probe sees the
-nets that the top's diodes protect. The probe is not part of ``make signoff``.
+up), so the probe sees the nets that the top's diodes protect. The probe
+is not part of ``make signoff``.
