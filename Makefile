@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/finish.mk
 include flow/eco.mk
+include flow/derivative.mk
 
 .PHONY: test ci bench mutants revision-mutants xprop early floorplan-check place signoff-check signoff
 
