@@ -63,8 +63,9 @@ $(RAINDROP_DIR)/synth.v: $(RAINDROP_DIR)/synth.stamp
 	@cat $(RAINDROP_DIR)/synth_cells.rpt
 
 # channel floorplan, power grid and placement
+# a derivative names the file of its outlines in OUTLINE_TCL; release 1.0 keeps the scripts' own
 $(CHANNEL_DIR)/floorplan.stamp: content-stamps $(CHANNEL_DIR)/synth.v constraints/channel_func.sdc \
-		flow/scripts/load.tcl flow/scripts/channel_floorplan.tcl
+		flow/scripts/load.tcl flow/scripts/channel_floorplan.tcl $(OUTLINE_TCL)
 	$(stamp)
 
 $(CHANNEL_DIR)/1_floorplan.odb: $(CHANNEL_DIR)/floorplan.stamp

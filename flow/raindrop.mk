@@ -24,7 +24,7 @@ bonding: $(RAINDROP_DIR)/bonding.csv
 # floorplan
 # the channel's abstract gives its outline and pins, its floorplan its cell area
 $(RAINDROP_DIR)/floorplan.stamp: content-stamps $(RAINDROP_DIR)/synth.v $(CHANNEL_LEF) $(CHANNEL_LIB) $(CHANNEL_DB) \
-		constraints/raindrop_func.sdc $(RAINDROP_TCL) flow/scripts/raindrop_floorplan.tcl
+		constraints/raindrop_func.sdc $(RAINDROP_TCL) flow/scripts/raindrop_floorplan.tcl $(OUTLINE_TCL)
 	$(stamp)
 
 $(RAINDROP_DIR)/1_floorplan.odb: $(RAINDROP_DIR)/floorplan.stamp

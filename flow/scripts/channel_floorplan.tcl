@@ -21,6 +21,10 @@ scan_replace
 # sized together with the top, three channels across its core and two rows about the spine
 set die_width 590.4
 set die_height 635.04
+if {[info exists ::env(OUTLINE_TCL)]} {
+    source $::env(OUTLINE_TCL)
+    lassign $channel_outline die_width die_height
+}
 set core_margin_x 4.8
 set core_margin_y 7.56
 initialize_floorplan -site CoreSite \

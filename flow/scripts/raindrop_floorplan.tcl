@@ -93,6 +93,10 @@ if {$core_side > $area_side} {
 # floorplan states; later rtl changes move the start utilization a little instead
 set core_width 1866.24
 set core_height 1867.32
+if {[info exists ::env(OUTLINE_TCL)]} {
+    source $::env(OUTLINE_TCL)
+    lassign $core_outline core_width core_height
+}
 if {$field_width > $core_width || 2 * $channel_height + $spine_min > $core_height} {
     error [format "the channels and the spine need %.2f x %.2f um, over the frozen core" $field_width [expr {2 * $channel_height + $spine_min}]]
 }

@@ -1,8 +1,9 @@
 # scan chains
-# four chains from the scan_in pads to the scan_out pads. The rtl runs three of them through a
-# column of two channels each, and the top's flip-flops nearest the lower channel's scan_out pin
-# follow them here; the fourth takes the rest of the top's flip-flops, one clock domain after
-# the other
+# one chain for each scan_in pad. The rtl runs one chain through each column of two channels,
+# and the top's flip-flops nearest the lower channel's scan_out pin follow them here. With fewer
+# columns than pads, as with six channels, the last chain takes the rest of the top's flip-flops,
+# one clock domain after the other. With a column for every pad, the sample domain follows the
+# west column's core flip-flops and the spi domain the east column's, behind lockup latches
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -115,7 +116,17 @@ foreach inst [$block getInsts] {
 set upper [lmap entry [lsort -integer -index 0 $upper] {lindex $entry 1}]
 set lower [lmap entry [lsort -integer -index 0 $lower] {lindex $entry 1}]
 set columns [llength $upper]
-set chains [expr {$columns + 1}]
+set chains 0
+while {[$block findBTerm scan_in\[$chains\]] ne "NULL"} {
+    incr chains
+}
+if {$columns > $chains} {
+    error "$columns channel columns for $chains scan_in pads"
+}
+set shared [expr {$columns == $chains}]
+if {!$shared} {
+    set chains [expr {$columns + 1}]
+}
 
 set top_flops [concat {*}[dict values $domains]]
 set total [expr {[llength $top_flops] + 2 * $columns * $channel_flops}]
@@ -123,6 +134,18 @@ set chain_length [expr {round(double($total) / $chains)}]
 set column_share [expr {$chain_length - 2 * $channel_flops}]
 if {$column_share < 0} {
     error "two channel chains of $channel_flops flops exceed a balanced chain of $chain_length"
+}
+
+# the sample and spi domains' places when every chain runs through a column
+set column_domains [dict create]
+if {$shared} {
+    dict set column_domains 0 smp_clk [dict get $domains smp_clk]
+    dict lappend column_domains [expr {$columns - 1}] spi_sck [dict get $domains spi_sck]
+    foreach domain [dict keys $domains] {
+        if {$domain ni {core_clk smp_clk spi_sck}} {
+            error "no chain for the top's flip-flops of clock $domain"
+        }
+    }
 }
 
 # column chains
@@ -141,9 +164,25 @@ for {set k 0} {$k < $columns} {incr k} {
         lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
     }
     set ranked [lsort -integer -index 0 $ranked]
-    set taken [lmap entry [lrange $ranked 0 [expr {$column_share - 1}]] {lindex $entry 1}]
-    set free [lmap entry [lrange $ranked $column_share end] {lindex $entry 1}]
+    set share $column_share
+    set other {}
+    if {$shared} {
+        if {[dict exists $column_domains $k]} {
+            set other [dict get $column_domains $k]
+        }
+        foreach {domain members} $other {
+            set share [expr {$share - [llength $members]}]
+        }
+        if {$k == $columns - 1} {
+            set share [llength $ranked]
+        }
+    }
+    set taken [lmap entry [lrange $ranked 0 [expr {$share - 1}]] {lindex $entry 1}]
+    set free [lmap entry [lrange $ranked $share end] {lindex $entry 1}]
     set order [safe_last [strip_order $taken $strip_width]]
+    foreach {domain members} $other {
+        lappend order lockup {*}[safe_last [strip_order $members $strip_width]]
+    }
     lappend segments [list [lindex $upper $k] $channel {*}$order]
 }
 
@@ -151,12 +190,14 @@ for {set k 0} {$k < $columns} {incr k} {
 # the sample domain from the west end, the rest of the core domain, then the spi domain; every
 # change of clock is then between core_clk and an asynchronous clock, whose paths the
 # functional constraints already bound
-set order {}
-foreach domain {smp_clk core_clk spi_sck} {
-    set members [expr {$domain eq "core_clk" ? $free : [dict get $domains $domain]}]
-    lappend order {*}[safe_last [strip_order $members $strip_width]] lockup
+if {!$shared} {
+    set order {}
+    foreach domain {smp_clk core_clk spi_sck} {
+        set members [expr {$domain eq "core_clk" ? $free : [dict get $domains $domain]}]
+        lappend order {*}[safe_last [strip_order $members $strip_width]] lockup
+    }
+    lappend segments [lrange $order 0 end-1]
 }
-lappend segments [lrange $order 0 end-1]
 
 # stitching
 set lockups 0

@@ -50,6 +50,16 @@ esac
 python3 tests/scan/chains.py "$level" $netlists > "$work/chains.txt" || { cat "$work/chains.txt"; fail "chain trace"; }
 cat "$work/chains.txt"
 lengths=${SCAN_LENGTHS:-$(awk '/^chain / { print $5 }' "$work/chains.txt")}
+
+# chains within the balance that the specification gives
+balance=${SCAN_BALANCE_PCT:-10}
+echo "$lengths" | tr ' ' '\n' | awk -v limit="$balance" '
+  NF { if (n == 0 || $1 < low) low = $1; if ($1 > high) high = $1; n++ }
+  END {
+    spread = (low > 0) ? 100 * (high - low) / low : 100
+    printf "chains %d to %d flops, %.1f%% apart (limit %s%%)\n", low, high, spread, limit
+    exit !(n > 0 && spread <= limit)
+  }' || fail "chains out of balance"
 inversions=$(awk '/^chain / { print $9 }' "$work/chains.txt")
 plusargs=
 count=0

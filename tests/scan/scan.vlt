@@ -1,4 +1,4 @@
 `verilator_config
 
-// one copy of the channel model for all six instances
+// one copy of the channel model for every instance
 no_inline -module "channel"
