@@ -2,4 +2,4 @@
 # of both levels: four channels across a square core at 52%, with three power channels and two
 # side strips, and two rows about the spine
 set channel_outline {498.72 767.34}
-set core_outline {2101.44 2101.68}
+set core_outline {2104.32 2105.46}

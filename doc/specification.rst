@@ -504,3 +504,87 @@ The ECO keeps the outline, pads, macros and clock roots, moves less than 5%
 of the frozen standard cells, and must meet every target of this
 specification. The top's layout does not change. It is signed off again with
 the new channel views.
+
+Eight-channel derivative
+------------------------
+
+The derivative (release 1.1) is the chip with eight channels, sixteen
+correlators and ten SRAMs. Its channel is the E1C revision, synthesized from
+its patched source and hardened again in an outline of its own. Clock, mode
+and port names, the partition's ports, the register map, the pad ring and
+the power, clock-tree and scan plans are those of release 1.0, and so are the
+targets. Its levels are ``channel8`` and ``raindrop8``. Its sources are made
+in a tree of their own from the released RTL by the E1C patch and the
+derivative patch (``derivative/rtl.patch``), which sets ``NUM_CHANNELS`` to 8
+and lets the scan wiring take four columns. The flow is release 1.0's, run in
+that tree with the derivative's outlines (``derivative/outline.tcl``).
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+Cells are counted as sign-off counts them, buffers and ties aside. The size
+ceilings are twice the planned sizes.
+
+=============== =========== =============== =========== ============
+level           logic cells all synthesized flip-flops  ceiling
+=============== =========== =============== =========== ============
+``channel8``    10,508      11,531          1,790       23,100
+``raindrop8``   23,816      26,111          4,337       56,000
+=============== =========== =============== =========== ============
+
+The top's count leaves out the channels. It is 148 cells more than the
+six-channel top's, for the wider return multiplexers, selects and resets of
+two more channels.
+
+Outlines
+~~~~~~~~
+
+Both outlines are derived together, as in release 1.0, from the areas after
+scan replacement that the floorplan stages report. Four channels stand across
+the core with three 20 um power channels between them and a side strip at
+each end, so the chip's area sets the channel width, and the spine between
+the two rows sets the channel height. The spine is kept a little under
+release 1.0's height, because the longer core gives the top's cells more row
+length, and the channel starts near 59%.
+
+============================================ =========================
+figure                                       value
+============================================ =========================
+channel standard cells, after scan           190,570 um2
+code SRAM                                    28,127 um2
+top standard cells, after scan               451,864 um2
+loop and observable SRAMs                    100,978 um2
+all cells and SRAMs, eight channels          2,302,419 um2
+core side at 52%                             2,104.2 um
+core                                         2,104.32 x 2,105.46 um
+chip at the start                            51.97%
+channel outline                              498.72 x 767.34 um
+channel at the start                         59.4%
+channel field, 4 x 498.72 + 3 x 20           2,054.88 um
+side strips                                  24.72 um each
+spine                                        570.78 um
+die, with pad ring, bond pads and seal ring  2,816 um square
+============================================ =========================
+
+The die area of 7,929,856 um2 is held as a goal in the derivative's sign-off
+configuration. The top's cells and SRAMs fill 40.4% of the core outside the
+channels at the start, against 46.3% in release 1.0.
+
+Upper channels stand R0 with their ports on the south edge and lower
+channels MX with their ports on the north edge. The code SRAM sits on the
+outer edge of each channel. The loop SRAM lies under the upper band from 150
+um east of the core's west edge, and the observable SRAM over the lower band
+ending 150 um from its east edge, so the spine keeps release 1.0's order.
+
+Scan
+~~~~
+
+Each of the four chains runs through one column, entering the upper channel
+and leaving through the lower one, and then through a share of the top's
+flip-flops. The scan stage takes the chain count from the ``scan_in`` pads.
+With a column for every pad, the top's core-clock flip-flops nearest each
+lower channel's ``scan_out`` pin follow that column, the sample domain's
+flip-flops follow the west column's and the SPI domain's follow the east
+column's, each behind a lockup latch. The shares are set so that every chain
+holds 4,664 flip-flops (two channels of 1,790 and 1,084 of the top's), with
+two lockup latches in all.

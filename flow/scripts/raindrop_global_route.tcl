@@ -126,9 +126,19 @@ proc move_onto_rows {block} {
 
 # repair with routed wires
 # the north pads' nets pass between channels where rows are cut and no repeater can stand,
-# so long wires are left to the slew and capacitance repair at their drivers
+# so long wires are left to the slew and capacitance repair at their drivers. A repeater that
+# repair sets by a north pad lies further from a row than repair's own legalization searches
+# once the channels are 767 um tall; it fails with DPL-0036, the repeater is moved onto the
+# nearest row, and repair runs again
 hold_strobe_data 1
-repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
+if {[catch {repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000} message]} {
+    if {![string match *DPL-0036* $message]} {
+        error $message
+    }
+    puts "repair legalization failed: $message"
+    move_onto_rows $block
+    repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 3000
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
 # rebuffer chains
