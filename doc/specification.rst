@@ -588,3 +588,41 @@ flip-flops follow the west column's and the SPI domain's follow the east
 column's, each behind a lockup latch. The shares are set so that every chain
 holds 4,664 flip-flops (two channels of 1,790 and 1,084 of the top's), with
 two lockup latches in all.
+
+Bus depths and tracking latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast, configuration and dump buses reach about 300 um further along
+the spine than in release 1.0. They keep release 1.0's depth, because the
+placed chip meets the partition pin budgets at every channel: the top's
+inputs reach the pins of the farthest channels by 2.74 ns, against the budget
+of 3.571 ns (50% of the period), and the read-return registers take the
+channels' outputs with at least 3.96 ns of slack (slow corner, ideal clocks,
+placement parasitics).
+
+Each bus's depth is a parameter of ``raindrop_core``, set in ``raindrop``,
+from which every count that depends on it is derived, equal for every
+channel. ``BC_ADDED_STAGES`` adds a register to the broadcast and to the
+tracking engine's epoch and second marks alike, so the marks stay two
+stages ahead of the channels. ``CFG_ADDED_STAGES`` and ``DMP_ADDED_STAGES``
+each add one register on the request and one on the return of their bus.
+
+=========================================== ============ ====================
+count                                       as built     with added stages
+=========================================== ============ ====================
+host read wait (``RETURN_WAIT``)            6 cycles     6 + 2C
+dump request at the channel pins            t + 1        t + 1 + D
+dump word at the tracking engine            t + 4        t + 4 + 2D
+tracking engine's word captures             t + 5, t + 6 t + 5 + 2D, t + 6 + 2D
+observable engine's return delay            5 cycles     5 + 2D
+tracking latency, dump to new NCO words     16 cycles    16 + C + 2D
+=========================================== ============ ====================
+
+Here C and D are the added configuration and dump stages, and t is the cycle
+in which the engine registers a dump request. A dump stage counts twice in
+the latency, because it lies on the request and on the return, and the first
+dump select already reaches the channel in the cycle of the dump. Elaboration
+stops where the latency would exceed 20 cycles. A host read of a channel
+register answers 2C cycles later and a host write lands C cycles later, well
+inside the SPI frame's turnaround, and samples reach the channels B cycles
+later, where B is the added broadcast stages.
