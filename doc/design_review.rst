@@ -9,7 +9,8 @@ rows S1 to S5 from a second review of the plan. Rows E1 to E5 come from a
 review of the plan of the late change (E1C pilot tracking), and rows F1 to
 F15 from a review of the changed plan of that ECO, which departs from the
 first in the register that feeds the window and in how the added logic
-enters the frozen database. No requirement was eased to close a finding.
+enters the frozen database. Rows D1 to D3 come from a review of the plan of
+the eight-channel derivative. No requirement was eased to close a finding.
 
 Severity is high where the fault breaks a function or a target in normal
 use, and medium where it appears only in a reset, error or test case, or
@@ -346,3 +347,46 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        an author other than the RTL's.
      - ``+test=eco_*``
      - passes
+   * - D1
+     - With ``NUM_CHANNELS`` = 8 the core has four columns. The chain check
+       stopped elaboration above three columns, the tie of the unused
+       ``scan_out`` bits became a reversed range, and the top's scan stage
+       built a fifth chain for which the ring has no ``scan_in[4]`` pad.
+       Putting eight channels and the E1C code into the released source
+       would change release 1.0's build.
+     - high
+     - The derivative's sources are a tree of their own, made by the E1C
+       patch and a derivative patch that allows four columns. The scan stage
+       takes its chain count from the ``scan_in`` pads and, with a column for
+       every pad, shares the top's flip-flops among the four chains behind
+       lockup latches.
+     - synthesis and placement of ``raindrop8`` (four chains of 4,664
+       flip-flops); the scan shift simulation and a clean ``make signoff``
+       of release 1.0
+     - open: placement passes; the shift simulation and the rebuild of
+       release 1.0 with the changed scripts have not run
+   * - D2
+     - The host interface waited a fixed 7 cycles for a channel's read data
+       and the tracking engine took a dump word a fixed 4 cycles after its
+       request. One added stage on the configuration bus would return the
+       previous read's word, and one on the dump bus would close the loops
+       on the wrong words.
+     - high
+     - The buses keep release 1.0's depth, since the placed chip meets the
+       partition budgets at the farthest channel. Each bus's added depth is
+       a parameter from which the read wait, the engine's captures and the
+       observable return delay are derived. A dump stage lies on the request
+       and on the return, so it adds two cycles to the latency, which is
+       16 + C + 2D and stops elaboration above 20.
+     - the register, contention and tracking runs on ``raindrop8`` at the
+       built depth and with each depth raised by one
+     - open: the bench's plusargs for raised depths are not in yet
+   * - D3
+     - Release 1.0's die-area goal was left out of the derivative's limits,
+       so an outline that drifts from the 52% square derivation would still
+       pass sign-off.
+     - medium
+     - The derived outline (2,816 um square) is a goal on ``die_area_um2``
+       in the derivative's sign-off configuration.
+     - sign-off's goals on ``raindrop8`` and the utilization check
+     - open: no sign-off run of ``raindrop8`` yet

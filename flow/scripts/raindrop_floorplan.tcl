@@ -79,6 +79,10 @@ set sram_master [[ord::get_db] findMaster $loop_sram_master]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set band_height 40.32
+if {[info exists ::env(OUTLINE_TCL)]} {
+    source $::env(OUTLINE_TCL)
+    set band_height $interface_band
+}
 set sram_halo 10.08
 set engine_rows 120.96
 set spine_min [expr {2 * ($band_height + $sram_height + $sram_halo) + $engine_rows}]
