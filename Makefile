@@ -14,7 +14,7 @@ include flow/derivative.mk
 test:
 	bash tests/run_ci.sh
 
-ci: mutants revision-mutants xprop ci-channel early floorplan-check
+ci: mutants revision-mutants derivative-bench xprop ci-channel early floorplan-check
 
 bench:
 	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench --out build/signoff/ci-bench

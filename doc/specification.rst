@@ -616,13 +616,17 @@ dump word at the tracking engine            t + 4        t + 4 + 2D
 tracking engine's word captures             t + 5, t + 6 t + 5 + 2D, t + 6 + 2D
 observable engine's return delay            5 cycles     5 + 2D
 tracking latency, dump to new NCO words     16 cycles    16 + C + 2D
+``EPOCH`` interrupt after the mark's word   129 cycles   129 + 2B + 2D
 =========================================== ============ ====================
 
-Here C and D are the added configuration and dump stages, and t is the cycle
-in which the engine registers a dump request. A dump stage counts twice in
+Here B, C and D are the added broadcast, configuration and dump stages, and
+t is the cycle in which the engine registers a dump request. The ``EPOCH``
+interrupt follows the capture of the word that carries the epoch mark by
+33 + 12N cycles for N channels, the tracking engine's pass over all
+correlators (105 cycles in release 1.0). A dump stage counts twice in
 the latency, because it lies on the request and on the return, and the first
 dump select already reaches the channel in the cycle of the dump. Elaboration
 stops where the latency would exceed 20 cycles. A host read of a channel
 register answers 2C cycles later and a host write lands C cycles later, well
 inside the SPI frame's turnaround, and samples reach the channels B cycles
-later, where B is the added broadcast stages.
+later.

@@ -32,7 +32,7 @@ DERIVATIVE_MAKE := OUTLINE_TCL=derivative/outline.tcl $(MAKE) -C $(DERIVATIVE_TR
 DERIVATIVE_CHECKS := CHANNEL_SIGNOFF=$(CURDIR)/build/signoff/channel8 RAINDROP_SIGNOFF=$(CURDIR)/build/signoff/raindrop8 \
 	CHANNEL_SIGNOFF_DIR=$(CURDIR)/build/signoff/channel8 RAINDROP_SIGNOFF_DIR=$(CURDIR)/build/signoff/raindrop8
 
-.PHONY: derivative derivative-channel derivative-raindrop derivative-own-checks derivative-handoff derivative-bench
+.PHONY: derivative derivative-channel derivative-raindrop derivative-own-checks derivative-handoff derivative-bench derivative-depth
 
 derivative-channel: derivative-sources
 	$(DERIVATIVE_MAKE) final-channel fill-channel views-channel image-channel
@@ -48,6 +48,10 @@ derivative-handoff:
 
 derivative-bench: derivative-sources
 	$(SIGNOFF) run signoff/raindrop8.toml --only lock,design,bench --out build/signoff/ci-derivative-bench
+
+# the register, contention and tracking runs with each bus one stage deeper, outside CI
+derivative-depth: derivative-sources
+	bash tests/derivative/depth.sh
 
 # the derivative from a clean checkout to gds, its sign-off runs, the project's own checks and its
 # hand-off views; outside make signoff, so that release 1.0's run keeps its length

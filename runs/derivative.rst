@@ -1,0 +1,103 @@
+Eight-channel derivative
+========================
+
+The derivative's levels were built with the release's flow in the tree that
+``make derivative-sources`` makes under ``build/derivative``, with
+``OUTLINE_TCL=derivative/outline.tcl``, on 4 threads a tool. The first
+synthesis and the outlines are in the specification's section on the
+derivative.
+
+Run 30: channel8
+----------------
+
+The channel was hardened in its outline of 498.72 x 767.34 um at commit
+dc924b0 (the channel's inputs have not changed since). It started at 59.4%,
+and the flow's own reports gave:
+
+=================== ============ ==========
+stage               setup WNS ns hold WNS ns
+=================== ============ ==========
+detailed placement  +0.261       --
+clock tree          +0.082       +0.073
+global route        +0.100       +0.080
+routed, before ECO  -0.040       +0.055
+final               +0.086       +0.068
+=================== ============ ==========
+
+The post-route ECO changed 9 cells and rerouted 22 nets. Sign-off
+(``signoff run signoff/channel8.toml -j 4``) passed lock, size, structure,
+placement, equivalence, design, crossings, antenna, parasitics, electrical,
+slack, corners, grid, routing, LVS, DRC, exceptions, clocks, constrained,
+SDC, RTL, power, macros and IR. The bench failed one run of 15, and coverage
+could not run because of it:
+
+::
+
+    fail run/test=eco_wrap: BENCH FAIL, after: ERROR at 467086.9 ns, word 32700:
+      wrap: channel 7 dump word 0 is 0x000005ffff77, model 0xfffeb9ffff9f
+    note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+
+The run was stopped before gate-level simulation and mutants, since both
+need every bench run to pass. The failing run uses channel 7, which release
+1.0 does not have, and fails the same way on the derivative's RTL before and
+after the bus-depth parameters. Its cause is not yet found.
+
+Run 31: raindrop8, interface bands of 40.32 um
+----------------------------------------------
+
+The chip was placed at commit 2c45e29 with release 1.0's spine layout
+(bands of 40.32 um). The picture showed the planned floorplan: two rows of
+four channels, the loop SRAM under the upper band from 150 um east of the
+core's west edge and the observable SRAM over the lower band ending 150 um
+from its east edge. The scan stage built four chains of 4,664 flip-flops
+with two lockup latches.
+
+At placement (ideal clocks) the worst setup path was inside the observable
+engine's 64-bit adder, -0.14 ns, and every path to and from the channel pins
+had at least 3.65 ns of slack: the top's inputs reached the farthest
+channels' pins by 2.74 ns against the 3.571 ns budget. The buses therefore
+keep release 1.0's depth.
+
+Global routing then gave -2.964 ns on the dump return, and the repair after
+it stopped:
+
+::
+
+    worst slack max -2.964
+    [INFO DPL-0035]  wire12650
+    [ERROR DPL-0036] Detailed placement failed.
+
+The worst path ran from channel 0's ``dmp_data[41]`` through a return
+multiplexer gate whose output net had 0.487 pF and a 6.3 ns slew. Its route
+guide showed the cause. A return net from a gate in the upper band at
+x = 1,249 um to a gate under the loop SRAM, 140 um away, ran west along the
+band to the power channel at x = 893 um, up it to the core's north edge,
+east over channel 1, down the next power channel and back, about 2.2 mm,
+because the band's horizontal tracks above the SRAM's east end were full. The
+band there carries the broadcast and the returns of the two upper channels
+that stand over the SRAM. Repair set a repeater on that wire by the core's
+north edge, 614 um from the nearest row, and its own legalization, which
+searches 100 rows, could not place it.
+
+Run 32: raindrop8, interface bands of 60.48 um
+----------------------------------------------
+
+Both bands were raised to 60.48 um for the derivative (commit 796d2ec, with
+the bus-depth parameters of commit 6c58977 in the RTL). Global routing now
+repairs a repeater that lands out of reach by moving it onto the nearest row
+and running repair again, but no such repeater was set in this run.
+
+=============================== =============== ===============
+figure (slow corner)            run 31 (40.32)  run 32 (60.48)
+=============================== =============== ===============
+placed setup WNS, ideal clocks  -0.14 ns        +0.12 ns
+clock tree, repaired            -0.811 ns       +0.219 ns
+hold, one corner a session      --              +0.018 ns (fast)
+global route, before repair     -2.964 ns       -0.807 ns
+global route, after repair      not reached     -0.134 ns
+global route overflow           0               0
+=============================== =============== ===============
+
+In run 31 the clock-tree repair had also strung 41 single buffers in series
+on an adder output of the observable engine, a path that neither corner
+needs for hold when loaded alone. That chain did not form in run 32.
