@@ -39,8 +39,12 @@ could not run because of it:
 
 The run was stopped before gate-level simulation and mutants, since both
 need every bench run to pass. The failing run uses channel 7, which release
-1.0 does not have, and fails the same way on the derivative's RTL before and
-after the bus-depth parameters. Its cause is not yet found.
+1.0 does not have. The bench gave channel 7 a start chip of 7 on a code of 7
+chips, outside the code, so the fault was the bench's. The derivative's bench
+patch gives every channel a start chip inside its code, and the bench check
+of ``raindrop8`` then passed all 12 runs (``make derivative-bench``, commit
+d3c9858: sample rate 100%, no FIFO overflow, 58 s for all runs against the
+40 s that sign-off advises).
 
 Run 31: raindrop8, interface bands of 40.32 um
 ----------------------------------------------

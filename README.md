@@ -89,6 +89,37 @@ Open:
 | E1C revised chip | SIGNOFF OPEN: 30 checks pass, only the `routing` tool row open | runs 27 and 28 |
 | E1C own checks and hand-off | pass: scan shift (channel 1,790 flops; top 4 chains of 3,684 to 3,792), flat timing, smp_clk, utilization, EM, signal layers; views and bonding list built | `make revision-own-checks revision-handoff`, run 28 |
 
+## Release 1.1: eight-channel derivative (in progress)
+
+Release 1.1 is the chip that the requirements plan: eight channels, sixteen
+correlators and ten SRAMs, with the E1C secondary code in the channel's
+source, in an outline of its own (channel 498.72 x 767.34 um, core 2,104.32 x
+2,105.46 um at 51.95%, die 2,816 um square). Its levels are `channel8` and
+`raindrop8`. `make derivative` builds both from a checkout, outside `make
+signoff`, in a tree under `build/derivative` made from the released RTL by
+the E1C patches and `derivative/rtl.patch` and `derivative/tb.patch`; release
+1.0's sources stay as they are. The specification's section "Eight-channel
+derivative" gives its sizes, outlines, bus depths and chains, and
+`runs/derivative.rst` its runs.
+
+![eight-channel chip, placed](runs/raindrop8_placed.png)
+
+The picture is `raindrop8` placed in run 32 (two rows of four channels about
+the spine, the engine SRAMs offset along it, pad ring), reduced in size.
+
+**Release 1.1 is not signed off, and `make derivative` has not yet been run
+from a clean checkout.** State at this commit:
+
+| item | state | run |
+|---|---|---|
+| first synthesis | `channel8` 10,508 logic cells of 23,100; `raindrop8` top 23,816 of 56,000 | specification |
+| bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 s against the 40 s that sign-off advises | `make derivative-bench`, CI |
+| bus depths | release 1.0's depth kept; each depth raised by one passes the register, contention and tracking runs (9 of 9) | `make derivative-depth`, run in a clone at the committed patches |
+| `channel8` hardened | setup +0.086 ns, hold +0.068 ns (flow's final report) | run 30 |
+| `raindrop8` placed, tree, global route | four scan chains of 4,664 flops; setup +0.219 ns after the tree, -0.134 ns after global route repair; routed with no DRC violation | run 32 |
+| starting utilization | passes, 51.95% | `make utilization` in the tree |
+| sign-off of `channel8` and `raindrop8`, own checks, hand-off | not complete | |
+
 ## RTL freeze
 
 The RTL is frozen at commit 9643c5a, the last change to `rtl/`; the bench,
@@ -143,6 +174,10 @@ reproduced the frozen chip of runs 19 and 22 and the revision of runs 24 and
     make eco           # the E1C pilot revision on the frozen databases, in build/eco/tree
     make revision-mutants   # the revision's bench, coverage and mutants on its patched RTL
     make signoff       # every level to GDS, sign-off runs, own checks and hand-off, then the revision (hours)
+    make handoff-compare    # holds a rebuild's hand-off files to release 1.0's checksums
+    make derivative-bench   # the eight-channel derivative's bench (CI)
+    make derivative-depth   # its register, contention and tracking runs with each bus one stage deeper
+    make derivative    # the derivative's levels to GDS, sign-off runs, own checks and hand-off (hours)
 
 `build/` holds every generated file and is not committed. Each flow stage is
 redone when the content of its inputs changes (content hashes, not dates).
