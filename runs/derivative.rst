@@ -105,3 +105,20 @@ global route overflow           0               0
 In run 31 the clock-tree repair had also strung 41 single buffers in series
 on an adder output of the observable engine, a path that neither corner
 needs for hold when loaded alone. That chain did not form in run 32.
+
+Run 33: channel8 sign-off
+-------------------------
+
+``signoff run signoff/channel8.toml -j 4`` at commit d3c9858, on run 30's
+layout, gave 28 checks passed, among them the bench (15 runs), gate-level
+simulation (24 of 24), coverage, mutants, equivalence, DRC, LVS, antenna, IR
+drop and slack in every mode and corner (setup +0.086 ns, hold +0.078 ns,
+power 11.52 mW). One check failed:
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for channel8: run once with --record, and commit it
+
+The figures were then recorded by a run of the checks that give them
+(``--record --only``), since ``make derivative`` records them in its own run.

@@ -39,6 +39,11 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 26  c9261ba  E1C top    sign-off FAIL       +0.048   0.000     +0.054    0        0     revised abstract on the frozen top; frozen passes, macros fails on the frozen library left in the database
 27  2477899  E1C top    sign-off, tool row  +0.048   0.000     +0.054    0        0     frozen abstract library removed; frozen and macros pass; open on the tool row only
 28  e3b334e  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0: clean clone, empty build, both chips; channels PASS, chips open on the tool row only; own checks, hand-off pass
+29  cf0ff24  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 rebuilt in a clone with no lock folder beside it; hand-off checksums (release-1.0)
+30  dc924b0  channel8   routed (flow only)  +0.086   0.000     +0.068    0        0     498.72 x 767.34 um, 59.4% start; E1C code in the source
+31  2c45e29  raindrop8  failed (DPL-0036)   -2.964   --        --        0        --    bands 40.32 um; a return net detoured 2.2 mm over a channel
+32  796d2ec  raindrop8  routed, ECO, final  -0.004   -0.004    +0.059    0        0     bands 60.48 um; 4 chains of 4,664; flow's final report
+33  d3c9858  channel8   sign-off FAIL       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass, record had no row yet
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -54,3 +59,4 @@ Records:
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
 * :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 27.
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
+* :doc:`derivative`: the eight-channel derivative, runs 30 to 33.

@@ -96,3 +96,46 @@ from a copy of the revised chip's GDS, the same deck reported 914 items
 (ratios above 200 on Metal2 to TopMetal2, 194 on each layer from Metal4
 up), so the probe sees the nets that the top's diodes protect. The probe
 is not part of ``make signoff``.
+
+Run 29: a rebuild without the lock folder
+-----------------------------------------
+
+Run 29 is ``make signoff`` at commit cf0ff24 (run 28's sources, with
+documents and the checksum targets added) in a fresh clone with an empty
+build folder and no folder of locked limits beside it, on 4 threads a tool.
+It gave the same figures as run 28 for the frozen chip, with one check
+fewer at each level, since ``lock`` is not applicable without that folder:
+
+=================== ======================================================
+item                run 29, frozen chip
+=================== ======================================================
+channel             SIGNOFF PASS: 27 passed; lock not applicable
+chip                SIGNOFF OPEN: 28 passed, ``routing`` open (tool row);
+                    lock not applicable
+flat timing         func setup +0.048 ns, hold +0.054 ns (fast)
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns (slow)
+scan shift          channel 1,737 flops; top 4 chains of 3,684 to 3,686
+utilization         52.18%
+electromigration    11.6% (channel), 40.5% (top) of the limit
+signal layers       no signal wire above Metal5
+=================== ======================================================
+
+The hand-off files of the frozen chip have the SHA-256 sums of a rebuild
+made elsewhere from the same sources:
+
+============================ ================================================================
+file under build/handoff     SHA-256
+============================ ================================================================
+channel/channel.gds          fd53b6d40aa83520379ac2252a0cb2ef86b15f5b1b033c0bc808eeff1b2ba9a7
+raindrop/raindrop.gds        f957641a867aa6ec72508a5679d90eefb67af7423109130e5894ddb61cea80fe
+channel/channel.v            e453be34b442025882df2b94cc73bc616e20ef0bf0b49068e4beb26bdfd90143
+raindrop/raindrop.v          5410f4bba4521eea2328bf7ac5312e9ce2129324e699128381919fe6e01adebc
+raindrop/bonding.csv         faa2d1409bbb728181bdd2aba64b4bf70b7570b1a3884108e5fab24dbe832124
+============================ ================================================================
+
+Of the hand-off files only the SPEF files carry a date (``*DATE``), so
+``make handoff-sums`` leaves that line out of their sums and ``make
+handoff-compare`` does the same. The comparison was seen to fail on a
+changed file, a missing file and an unlisted file in a hand-off folder made
+for the purpose. At the time of this record run 29 was still building the
+revision, so the list ``runs/release-1.0.sha256`` is not committed yet.

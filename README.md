@@ -35,10 +35,16 @@ chips are SIGNOFF OPEN on one tool row, as below.
 
 | configuration | run 28 | `signoff run --release` |
 |---|---|---|
-| `channel` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `raindrop` | SIGNOFF OPEN: 29 checks pass, `routing` open (tool row) | SIGNOFF FAIL: 30 checks pass, `routing` fails |
-| `channel_eco` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `raindrop_eco` | SIGNOFF OPEN: 30 checks pass, `routing` open (tool row) | SIGNOFF FAIL: 31 checks pass, `routing` fails |
+| `channel` | SIGNOFF PASS, 28 checks (27 and lock) | SIGNOFF PASS, 29 checks |
+| `raindrop` | SIGNOFF OPEN: 29 checks pass (28 and lock), `routing` open (tool row) | SIGNOFF FAIL: 30 checks pass, `routing` fails |
+| `channel_eco` | SIGNOFF PASS, 30 checks (29 and lock) | SIGNOFF PASS, 31 checks |
+| `raindrop_eco` | SIGNOFF OPEN: 30 checks pass (29 and lock), `routing` open (tool row) | SIGNOFF FAIL: 31 checks pass, `routing` fails |
+
+The counts include the `lock` check, which `signoff` makes only where the
+folder of locked limits lies beside the checkout, as it did for run 28. A
+clean checkout without it gives one check fewer at each level, with `lock`
+not applicable: 27, 28, 29 and 29 checks (run 29 gave 27 and 28 for the
+frozen levels).
 
 The release runs read the databases of runs 22, 24 and 27, which run 28
 rebuilt byte for byte.
