@@ -102,6 +102,13 @@ global route, after repair      not reached     -0.134 ns
 global route overflow           0               0
 =============================== =============== ===============
 
+Detailed routing ended with no violation, and the post-route ECO changed 36
+cells, rerouted 71 nets and cleared the router's 42 antenna pins. The flow's
+final report, one corner a session, gave setup -0.004 ns at the slow corner on
+one endpoint (``u_obs_engine.phase_change_held[7]``, the next +0.045 ns),
+hold +0.161 ns (slow) and +0.059 ns (fast), and shift mode met at both. The
+chip was then sealed, filled and streamed, and its bonding list built.
+
 In run 31 the clock-tree repair had also strung 41 single buffers in series
 on an adder output of the observable engine, a path that neither corner
 needs for hold when loaded alone. That chain did not form in run 32.

@@ -108,10 +108,11 @@ the E1C patches and `derivative/rtl.patch` and `derivative/tb.patch`; release
 derivative" gives its sizes, outlines, bus depths and chains, and
 `runs/derivative.rst` its runs.
 
-![eight-channel chip, placed](runs/raindrop8_placed.png)
+![eight-channel chip, routed](runs/raindrop8_routed.png)
 
-The picture is `raindrop8` placed in run 32 (two rows of four channels about
-the spine, the engine SRAMs offset along it, pad ring), reduced in size.
+The picture is `raindrop8` routed, sealed and filled in run 32 (two rows of
+four channels about the spine, the engine SRAMs offset along it, pad ring),
+reduced in size.
 
 **Release 1.1 is not signed off, and `make derivative` has not yet been run
 from a clean checkout.** State at this commit:
@@ -122,9 +123,11 @@ from a clean checkout.** State at this commit:
 | bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 s against the 40 s that sign-off advises | `make derivative-bench`, CI |
 | bus depths | release 1.0's depth kept; each depth raised by one passes the register, contention and tracking runs (9 of 9) | `make derivative-depth`, run in a clone at the committed patches |
 | `channel8` hardened | setup +0.086 ns, hold +0.068 ns (flow's final report) | run 30 |
-| `raindrop8` placed, tree, global route | four scan chains of 4,664 flops; setup +0.219 ns after the tree, -0.134 ns after global route repair; routed with no DRC violation | run 32 |
+| `channel8` sign-off | 28 checks pass, bench, gate level, coverage, mutants, DRC, LVS and IR among them; `record` failed for want of a recorded row, since recorded | run 33 |
+| `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no DRC or antenna violation from the router; setup -0.004 ns on one endpoint and hold +0.059 ns (flow's final report, slow and fast) | run 32 |
 | starting utilization | passes, 51.95% | `make utilization` in the tree |
-| sign-off of `channel8` and `raindrop8`, own checks, hand-off | not complete | |
+| bonding list | built, the 56 pads in release 1.0's order on the larger die | run 32 |
+| sign-off of `raindrop8`, own checks, hand-off | not complete | |
 
 ## RTL freeze
 
