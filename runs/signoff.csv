@@ -14,6 +14,21 @@ channel,setup_slack_ns,0.444535
 channel,synth_cells,10952
 channel,timed_endpoints,10682
 channel,wire_length_um,588432
+channel8,bench_cycles,321904
+channel8,bench_fifo_overflows,0
+channel8,bench_sample_rate_pct,100
+channel8,cell_area_um2,221647
+channel8,core_area_um2,367926
+channel8,die_area_um2,382688
+channel8,excepted_endpoints,0
+channel8,exceptions,4
+channel8,hold_slack_ns,0.077774
+channel8,period_ns,7.142
+channel8,power_mw,11.5181
+channel8,setup_slack_ns,0.086167
+channel8,synth_cells,11531
+channel8,timed_endpoints,11000
+channel8,wire_length_um,658299
 channel_eco,bench_cycles,254320
 channel_eco,bench_fifo_overflows,0
 channel_eco,bench_sample_rate_pct,100
