@@ -129,3 +129,25 @@ power 11.52 mW). One check failed:
 
 The figures were then recorded by a run of the checks that give them
 (``--record --only``), since ``make derivative`` records them in its own run.
+
+Run 34: raindrop8 sign-off
+--------------------------
+
+``signoff run signoff/raindrop8.toml -j 6`` on run 32's chip was still
+running when this record was written. By then lock, design, size,
+placement, antenna, structure, grid, crossings, equivalence, parasitics and
+corners had passed, and two checks had failed:
+
+::
+
+    FAIL  electrical   13 of 19 items passed
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core.u_host_if.obs_rdata_clk/X 16 (at most 8)
+    FAIL  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.00405 ns (at least 0), u_core.u_obs_engine.state[23]$_DFFE_PN0P_/Q
+             to u_core.u_obs_engine.phase_change_held[7]$_DFFE_PP_/D; 1 of 9602 endpoints miss
+
+The fanout miss is the root buffer of the tree under the observable read-data
+clock gate in the host interface, which drives all 16 of its leaves. The
+setup miss is the endpoint that the flow's final report gave. Both stand in
+``signoff/pending`` for the next closure run. The levels check is expected
+to stay open until ``channel8`` has a full run that passes.
