@@ -136,7 +136,7 @@ Run 34: raindrop8 sign-off
 ``signoff run signoff/raindrop8.toml -j 6`` on run 32's chip was still
 running when this record was written. By then lock, design, size,
 placement, antenna, structure, grid, crossings, equivalence, parasitics and
-corners had passed, and two checks had failed:
+corners had passed, and two checks had failed first:
 
 ::
 
@@ -145,6 +145,10 @@ corners had passed, and two checks had failed:
     FAIL  slack        38 of 39 items passed
         fail setup/func/slow_1p08V_125C: -0.00405 ns (at least 0), u_core.u_obs_engine.state[23]$_DFFE_PN0P_/Q
              to u_core.u_obs_engine.phase_change_held[7]$_DFFE_PP_/D; 1 of 9602 endpoints miss
+
+Routing then failed on the tool row that release 1.0's chip has (``top_layer``
+counts the 28 signal ports on the bond pads' TopMetal2), and LVS passed with
+the channel taken from run 33's passing LVS.
 
 The fanout miss is the root buffer of the tree under the observable read-data
 clock gate in the host interface, which drives all 16 of its leaves. The

@@ -44,7 +44,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 31  2c45e29  raindrop8  failed (DPL-0036)   -2.964   --        --        0        --    bands 40.32 um; a return net detoured 2.2 mm over a channel
 32  796d2ec  raindrop8  routed, ECO, final  -0.004   -0.004    +0.059    0        0     bands 60.48 um; 4 chains of 4,664; flow's final report
 33  d3c9858  channel8   sign-off FAIL       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass, record had no row yet
-34  3a48754  raindrop8  sign-off, partial   -0.004   -0.004    --       0        --    run 32's chip; 11 checks pass by landing; electrical (fanout 16 on one clock buffer) and slack fail
+34  3a48754  raindrop8  sign-off, partial   -0.004   -0.004    --       0        --    run 32's chip; 12 checks pass by landing, LVS among them; electrical (fanout 16 on one clock buffer), slack and the routing tool row fail
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:

@@ -127,7 +127,7 @@ from a clean checkout.** State at this commit:
 | `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no DRC or antenna violation from the router; setup -0.004 ns on one endpoint and hold +0.059 ns (flow's final report, slow and fast) | run 32 |
 | starting utilization | passes, 51.95% | `make utilization` in the tree |
 | bonding list | built, the 56 pads in release 1.0's order on the larger die | run 32 |
-| `raindrop8` sign-off | partial at this commit: 11 checks pass (DRC, LVS, IR and the rest still running); `electrical` fails on one clock buffer's fanout (16 of 8) and `slack` on one endpoint (-0.004 ns); both in `signoff/pending` | run 34 |
+| `raindrop8` sign-off | partial at this commit: 12 checks pass, LVS among them (DRC, IR and the rest still running); `electrical` fails on one clock buffer's fanout (16 of 8) and `slack` on one endpoint (-0.004 ns); `routing` fails on release 1.0's tool row; all three in `signoff/pending` | run 34 |
 | own checks and hand-off of the derivative, `make derivative` from a clean checkout, release runs | not run | |
 | release 1.0 rebuilt unchanged with the changed flow scripts | not run; run 29 rebuilt it at cf0ff24, before the scripts changed | |
 
