@@ -108,7 +108,7 @@ $(RAINDROP_DIR)/6_route.odb: $(RAINDROP_DIR)/route.stamp
 # last repair on the routed chip, with its extracted parasitics
 $(RAINDROP_DIR)/eco.stamp: content-stamps $(RAINDROP_DIR)/6_route.odb $(CHANNEL_LIB) $(CHANNEL_FAST_LIB) \
 		constraints/raindrop_func.sdc $(RAINDROP_TCL) flow/scripts/raindrop_corners.tcl \
-		flow/scripts/raindrop_extract.tcl flow/scripts/eco.tcl flow/scripts/raindrop_eco.tcl
+		flow/scripts/raindrop_extract.tcl flow/scripts/eco.tcl flow/scripts/raindrop_eco.tcl $(CLOSURE_TCL)
 	$(stamp)
 
 $(RAINDROP_DIR)/7_eco.odb: $(RAINDROP_DIR)/eco.stamp

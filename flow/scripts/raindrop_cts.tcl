@@ -67,6 +67,70 @@ clock_tree_synthesis \
     -distance_between_buffers 100 \
     -repair_clock_nets
 
+# fanout of the tree's buffers
+# the tree builder puts no buffer on an H-tree level shorter than the buffer distance, so the
+# root buffer of a small gated region can drive every leaf buffer of it (in the eight-channel
+# derivative, the obs_rdata_clk gate's 64 flip-flops in 180 x 80 um: one buffer drove 16 leaves
+# of 4). Liberty's fanout limit binds, so such a buffer's loads are split along the longer side
+# of their extent into even groups of at most the limit, each behind a buffer of the same master
+# at the group's centre; legalized with the rest below. Release 1.0's trees have no such buffer
+proc split_clock_fanout {block limit} {
+    set crowded {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$loads > $limit} {
+            lappend crowded $inst
+        }
+    }
+    foreach inst $crowded {
+        set net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[pin_center $iterm]]
+            }
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+        set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+        for {set g 0} {$g < $groups} {incr g} {
+            set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+            set x 0
+            set y 0
+            foreach load $group {
+                set x [expr {$x + [lindex $load 1] / [llength $group]}]
+                set y [expr {$y + [lindex $load 2] / [llength $group]}]
+            }
+            set name [$inst getName]_split_$g
+            set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+            set output [odb::dbNet_create $block [$net getName]_split_$g]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+        }
+        puts [format "tree fanout: %s drove %d loads, now %d buffers of at most %d" \
+            [$inst getName] [llength $loads] $groups $size]
+    }
+    puts [format "tree fanout: %d tree buffers over the limit of %d split" [llength $crowded] $limit]
+}
+split_clock_fanout $block 8
+
 # channel tree
 # a buffer at the pad starts one chain for each column of channels, to a buffer between the
 # column's two clock pins in the middle of the spine; every chain has the same number of buffers,
