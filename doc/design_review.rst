@@ -363,8 +363,10 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - synthesis and placement of ``raindrop8`` (four chains of 4,664
        flip-flops); the scan shift simulation and a clean ``make signoff``
        of release 1.0
-     - open: placement passes; the shift simulation and the rebuild of
-       release 1.0 with the changed scripts have not run
+     - placement passes; the shift simulation passes on the routed
+       ``raindrop8`` of run 32 (four chains of 4,664 flip-flops, 27,986 bits
+       each, no mismatch); open until the rebuild of release 1.0 with the
+       changed scripts (run 36) compares equal
    * - D2
      - The host interface waited a fixed 7 cycles for a channel's read data
        and the tracking engine took a dump word a fixed 4 cycles after its
@@ -380,7 +382,9 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
        16 + C + 2D and stops elaboration above 20.
      - the register, contention and tracking runs on ``raindrop8`` at the
        built depth and with each depth raised by one
-     - open: the bench's plusargs for raised depths are not in yet
+     - passes: 9 of 9 runs, the three at the built depth and the three
+       with each bus one stage deeper (``make derivative-depth``, in a clone
+       at the committed patches)
    * - D3
      - Release 1.0's die-area goal was left out of the derivative's limits,
        so an outline that drifts from the 52% square derivation would still
