@@ -32,7 +32,7 @@ $(RAINDROP_DIR)/1_floorplan.odb: $(RAINDROP_DIR)/floorplan.stamp
 	@grep -E "^(standard cells|core|channels|top logic|the channel outline) " $(RAINDROP_DIR)/floorplan.log
 
 # power grid
-$(RAINDROP_DIR)/pdn.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb $(RAINDROP_TCL) flow/scripts/raindrop_pdn.tcl
+$(RAINDROP_DIR)/pdn.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb $(RAINDROP_TCL) flow/scripts/raindrop_pdn.tcl $(GRID_TCL)
 	$(stamp)
 
 $(RAINDROP_DIR)/2_pdn.odb: $(RAINDROP_DIR)/pdn.stamp

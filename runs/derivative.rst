@@ -155,3 +155,128 @@ clock gate in the host interface, which drives all 16 of its leaves. The
 setup miss is the endpoint that the flow's final report gave. Both stand in
 ``signoff/pending`` for the next closure run. The levels check is expected
 to stay open until ``channel8`` has a full run that passes.
+
+Run 37: channel8 sign-off, passing
+----------------------------------
+
+``signoff run signoff/channel8.toml -j 4 --record`` at commit 49f44c8, on
+run 30's layout (unchanged since), gave ``SIGNOFF PASS channel8: 28 passed``
+in 7,117 s, with the lock folder beside the checkout; ``frozen``,
+``rebuilt``, ``levels``, ``goals``, ``faults`` and ``record`` were not
+applicable. Its figures equal run 33's and the recorded rows (setup +0.086
+ns and hold +0.078 ns, both modes; power 11.52 mW; IR drop 0.08%; 12,980
+placed cells at 67.9% of the core), so ``runs/signoff.csv`` did not change.
+The bench took 59 s against the 40 s that sign-off advises (a note, not a
+fail). This is the passing ``channel8`` run that the top's ``levels`` check
+reads.
+
+Run 35: raindrop8 closure, by class
+-----------------------------------
+
+Run 34's two misses of ``raindrop8`` were fixed at their causes at commit
+49f44c8, and the chip was built again from the clock-tree stage in the
+working tree (``make derivative-raindrop``; floorplan, grid and placement
+unchanged), then signed off (``signoff run signoff/raindrop8.toml -j 8
+--record``).
+
+Class 1, clock buffer fanout. Run 34's line:
+
+::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core.u_host_if.obs_rdata_clk/X 16 (at most 8)
+
+Cause: the tree builder's log for that gated net (64 flip-flops, 180 x 80 um)
+shows an H-tree of four levels whose segments are 2, 1, 1 and 1 units of
+18 um, all shorter than the buffer distance of 100 um, so it buffered only
+the leaves: the root buffer drove all 16 leaf buffers of four flip-flops.
+Release 1.0's taller region got three buffered levels. Fix: the top's tree
+stage now splits the loads of any tree buffer over Liberty's fanout limit
+into even groups along the longer side of their extent, each behind a buffer
+of the same master at the group's centre, before legalization. On release
+1.0's tree it finds no such buffer (checked on run 29's tree and final
+databases: 0 split), so release 1.0's build is unchanged, which run 36
+tests.
+
+Class 2, setup on one endpoint. Run 34's line:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.00405 ns (at least 0), u_core.u_obs_engine.state[23]$_DFFE_PN0P_/Q
+         to u_core.u_obs_engine.phase_change_held[7]$_DFFE_PP_/D; 1 of 9602 endpoints miss
+
+Cause: the post-route ECO repaired setup on the routed extraction to no
+margin, as release 1.0's does; rerouting its changed nets then moved this
+endpoint by a few ps in the final extraction. Fix: the post-route ECO takes
+its setup margin from the derivative's closure file, 0.03 ns for
+``raindrop8``; release 1.0 keeps no margin.
+
+The rebuilt chip:
+
+================================= ======================== ========================
+figure                            run 32 / 34              run 35
+================================= ======================== ========================
+tree buffers over fanout 8        1 (16 loads)             0 (split into 2 x 8)
+tree, repaired (slow, setup)      +0.219 ns                +0.219 ns
+global route, before/after repair -0.807 / -0.134 ns       -0.807 / -0.139 ns
+detailed route violations         0                        0
+post-route ECO                    36 cells, 71 nets        40 cells, 79 nets
+antenna after ECO                 0                        0
+flow's final setup (slow)         -0.004 ns                +0.034 ns
+flow's final hold (fast, func)    +0.059 ns                +0.016 ns
+sign-off setup (slow)             -0.004 ns, 1 endpoint    +0.034 ns
+sign-off hold (fast)              passes                   +0.025 ns
+sign-off ``electrical``           fails (fanout 16)        passes
+sign-off ``slack``                fails (1 endpoint)       passes
+================================= ======================== ========================
+
+The sign-off run reported ``electrical`` and ``slack`` as failing only
+because their pending rows no longer had anything to cover ("nothing fails
+under the pending row ... remove the row"), and the rows were removed. The
+worst hold path is ``scan_in[3]`` into channel 3's ``scan_in`` pin at the fast
+corner, +0.025 ns.
+
+The full sign-off of run 35 ended:
+
+::
+
+    SIGNOFF FAIL raindrop8 (not signed off): 26 passed; failed: ir, slack, electrical; open: routing;
+    not applicable: frozen, rebuilt, faults, record
+
+``slack`` and ``electrical`` failed only on their stale pending rows, as
+above. Among the 26 passes are ``levels`` (run 37's passing ``channel8``),
+``goals`` (the die area of 7,929,856 um2 against the goal's 7,929,900),
+``lvs``, ``drc``, ``bench`` (17 runs), ``gatesim`` (24 of 24), ``mutants``,
+``coverage``, ``crossings`` and ``power`` (131 mW on VDD, each channel
+counted with the 11.52 mW of its own run). ``routing`` stays open on release
+1.0's tool row. The five worst paths of each level and mode are in
+``derivative-paths.txt`` (``make derivative-paths`` on runs 37 and 35).
+
+Class 3, IR drop, new in run 35 (run 34 stopped before ``ir``):
+
+::
+
+    fail drop/VDD: 2.5981 % (at most 2), 31.2 mV at u_core.u_chan[4].u_channel (628.26, 738.908)
+
+VSS dropped 12.1 mV (1.01%). A map of sign-off's node voltages, worst
+node in each of 12 x 12 tiles, put every VDD node of the core at about
+three times release 1.0's: the spine 12 to 19 mV (release 1.0: 4 to 6), the
+upper channels 21 mV and the lower ones 31 mV (release 1.0: 6 mV), while the
+ring itself stayed within 4 mV as in release 1.0. The chip draws 131 mW on
+VDD against release 1.0's 106 mW, which accounts for a quarter more, not
+three times. The grids have the same straps at the same pitch (35 VDD straps
+on TopMetal2 here, 31 in release 1.0). The difference is at their ends:
+in the derivative's database only one of the 35 VDD straps on TopMetal2
+reaches the core ring (on the east side) and none reaches the west ring;
+each ends at the outermost channel pin or spine strap that it joins, 45 to
+75 um short of the ring. In release 1.0 several straps reach both rings
+(for example at y = 442 and 502 um). The grid generator dropped the rest of
+each extension without a message; on at least one strap a VSS pad's
+connection on TopMetal2 lies across the extension's path. The core's VDD
+therefore enters mainly through one strap and the ring's corners.
+
+The fix, not yet made: every core strap joined to its ring on both sides,
+where another net's shape does not stand in the way, for the derivative only
+(release 1.0's grid stays as it is), then the top rebuilt from the grid stage
+and signed off. The row ``raindrop8:ir`` in ``signoff/pending`` holds the
+miss until then.
+

@@ -61,6 +61,22 @@ raindrop,setup_slack_ns,0.047737
 raindrop,synth_cells,26001
 raindrop,timed_endpoints,24358
 raindrop,wire_length_um,2.35297e+06
+raindrop8,bench_cycles,321904
+raindrop8,bench_fifo_overflows,0
+raindrop8,bench_sample_rate_pct,100
+raindrop8,cell_area_um2,553786
+raindrop8,core_area_um2,4.43056e+06
+raindrop8,die_area_um2,7.92986e+06
+raindrop8,excepted_endpoints,6510
+raindrop8,exceptions,28
+raindrop8,hold_slack_ns,0.024461
+raindrop8,max_delays_ns,54.284
+raindrop8,period_ns,7.142
+raindrop8,power_mw,141.948
+raindrop8,setup_slack_ns,0.033787
+raindrop8,synth_cells,26077
+raindrop8,timed_endpoints,24828
+raindrop8,wire_length_um,2.64532e+06
 raindrop_eco,bench_cycles,254320
 raindrop_eco,bench_fifo_overflows,0
 raindrop_eco,bench_sample_rate_pct,100

@@ -34,6 +34,11 @@ add_pdn_connect -grid channel -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# a derivative's additions to the grid, in the file that GRID_TCL names; release 1.0 has none
+if {[info exists ::env(GRID_TCL)] && $::env(GRID_TCL) ne ""} {
+    source $::env(GRID_TCL)
+}
+
 # checks
 check_power_grid -net VDD
 check_power_grid -net VSS
