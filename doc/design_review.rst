@@ -393,4 +393,6 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - The derived outline (2,816 um square) is a goal on ``die_area_um2``
        in the derivative's sign-off configuration.
      - sign-off's goals on ``raindrop8`` and the utilization check
-     - open: no sign-off run of ``raindrop8`` yet
+     - passes: ``goals`` passes in ``raindrop8``'s sign-off (run 35: die
+       7,929,856 um2 against the goal of 7,929,900), as does the utilization
+       check (51.95%)

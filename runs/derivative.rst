@@ -280,3 +280,26 @@ where another net's shape does not stand in the way, for the derivative only
 and signed off. The row ``raindrop8:ir`` in ``signoff/pending`` holds the
 miss until then.
 
+Runs 36 and 38 to 40
+--------------------
+
+* Run 36 is a clean ``make signoff`` of release 1.0 at 49f44c8 in a fresh
+  clone with no lock folder beside it, to show that the changed tree and ECO
+  scripts leave release 1.0's build unchanged; it is recorded in the release
+  record.
+* Run 38, a clean ``make derivative`` at 49f44c8 in a fresh clone, passed
+  ``channel8``'s sign-off (``SIGNOFF PASS channel8: 27 passed``, ``lock`` not
+  applicable without the lock folder) and was stopped during the top's
+  detailed routing to free cores for the sign-off of run 35. It is not
+  counted as the derivative's clean run.
+* Run 39 is ``signoff run signoff/channel8.toml --release -j 4`` on run 30's
+  layout.
+* Run 40 rebuilds ``raindrop8`` from the grid stage at 0ae1bcf with the
+  straps joined to the ring: 26 VDD and 42 VSS extensions were added, and 43
+  VDD extensions were left out where a VSS pad's connection to its ring
+  stands on TopMetal2. A scratch analysis (OpenROAD's grid analysis on run
+  35's routed database, with the top's power spread by cell area and 11.52
+  mW for each channel, not sign-off's currents) gave a worst VDD drop of
+  70.6 mV without the extensions and 20.2 mV with them; its absolute figures
+  are not sign-off's.
+

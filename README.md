@@ -110,26 +110,27 @@ derivative" gives its sizes, outlines, bus depths and chains, and
 
 ![eight-channel chip, routed](runs/raindrop8_routed.png)
 
-The picture is `raindrop8` routed, sealed and filled in run 32 (two rows of
+The picture is `raindrop8` routed, sealed and filled in run 35 (two rows of
 four channels about the spine, the engine SRAMs offset along it, pad ring),
 reduced in size.
 
 **Release 1.1 is not signed off, and `make derivative` has not yet been run
-from a clean checkout.** State at this commit:
+from a clean checkout to its end.** State at this commit:
 
 | item | state | run |
 |---|---|---|
 | first synthesis | `channel8` 10,508 logic cells of 23,100; `raindrop8` top 23,816 of 56,000 | specification |
-| bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 s against the 40 s that sign-off advises | `make derivative-bench`, CI |
+| bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 to 61 s against the 40 s that sign-off advises | `make derivative-bench`, CI; runs 35, 37 |
 | bus depths | release 1.0's depth kept; each depth raised by one passes the register, contention and tracking runs (9 of 9) | `make derivative-depth`, run in a clone at the committed patches |
-| `channel8` hardened | setup +0.086 ns, hold +0.068 ns (flow's final report) | run 30 |
-| `channel8` sign-off | 28 checks pass, bench, gate level, coverage, mutants, DRC, LVS and IR among them; `record` failed for want of a recorded row, since recorded | run 33 |
-| `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no DRC or antenna violation from the router; setup -0.004 ns on one endpoint and hold +0.059 ns (flow's final report, slow and fast) | run 32 |
-| starting utilization | passes, 51.95% | `make utilization` in the tree |
-| bonding list | built, the 56 pads in release 1.0's order on the larger die | run 32 |
-| `raindrop8` sign-off | partial at this commit: 12 checks pass, LVS among them (DRC, IR and the rest still running); `electrical` fails on one clock buffer's fanout (16 of 8) and `slack` on one endpoint (-0.004 ns); `routing` fails on release 1.0's tool row; all three in `signoff/pending` | run 34 |
-| own checks and hand-off of the derivative, `make derivative` from a clean checkout, release runs | not run | |
-| release 1.0 rebuilt unchanged with the changed flow scripts | not run; run 29 rebuilt it at cf0ff24, before the scripts changed | |
+| `channel8` sign-off | **SIGNOFF PASS, 28 checks**: setup +0.086 ns, hold +0.078 ns, 11.52 mW, IR 0.08%, bench, gate level, coverage, mutants, DRC, LVS | run 37 |
+| `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no tree buffer over fanout 8; no DRC or antenna violation; flow's final setup +0.034 ns, hold +0.016 ns | run 35 |
+| `raindrop8` sign-off | SIGNOFF FAIL: 26 checks pass (levels, goals with the die-area goal, LVS, DRC, bench, gate level, mutants, coverage, crossings, power among them); setup +0.034 ns, hold +0.025 ns; `ir` fails: VDD drops 2.60% against 2%, since the grid's TopMetal2 straps stop short of the core ring; `routing` open on release 1.0's tool row | run 35 |
+| grid fix for the drop | `derivative/grid.tcl` joins the straps to the ring (26 VDD and 42 VSS extensions); a scratch analysis on run 35's database with a uniform current model cut the worst VDD drop to 0.29 of its value; the rebuild from the grid stage had not finished at this commit | run 40 |
+| own checks on run 32's chip | scan shift through four chains of 4,664 flops, smp_clk (insertion 1.240 to 1.328 ns, skew 0.088 ns), utilization 51.95%, signal layers, `channel8` EM pass; flat timing failed on run 32's 4 ps miss; `raindrop8` EM had no current file (run 34 stopped before `ir`) | `make derivative-own-checks` |
+| bonding list | built, the 56 pads in release 1.0's order on the larger die | run 35 |
+| release runs | `channel8 --release` running at this commit; `raindrop8 --release` not run | run 39 |
+| hand-off views, `make derivative` from a clean checkout | not run; run 38 (a clean `make derivative`) was stopped during the top's routing to free cores | |
+| release 1.0 rebuilt unchanged with the changed flow scripts | run 36 (clean `make signoff` at 49f44c8, no lock folder beside it) was running at this commit: channel SIGNOFF PASS, 27 checks; the grid hook of 0ae1bcf came after it | run 36 |
 
 ## RTL freeze
 
