@@ -292,8 +292,10 @@ Runs 36 and 38 to 40
   applicable without the lock folder) and was stopped during the top's
   detailed routing to free cores for the sign-off of run 35. It is not
   counted as the derivative's clean run.
-* Run 39 is ``signoff run signoff/channel8.toml --release -j 4`` on run 30's
-  layout.
+* Run 39, ``signoff run signoff/channel8.toml --release -j 4`` at f5f66cf on
+  run 30's layout, gave ``SIGNOFF PASS channel8: 29 passed`` (``record``
+  among them, with run 37's rows), with ``frozen``, ``rebuilt``, ``levels``,
+  ``goals`` and ``faults`` not applicable.
 * Run 40 rebuilds ``raindrop8`` from the grid stage at 0ae1bcf with the
   straps joined to the ring: 26 VDD and 42 VSS extensions were added, and 43
   VDD extensions were left out where a VSS pad's connection to its ring
@@ -302,4 +304,23 @@ Runs 36 and 38 to 40
   mW for each channel, not sign-off's currents) gave a worst VDD drop of
   70.6 mV without the extensions and 20.2 mV with them; its absolute figures
   are not sign-off's.
+* Run 41 tried the joins with sign-off's own drop analysis: run 35's routed
+  database with ``derivative/grid.tcl`` applied to it (the same 26 VDD and
+  42 VSS extensions, on TopMetal2 only, where no signal wire runs), under a
+  copy of ``signoff/raindrop8.toml`` that names that database, with
+  ``--only ir``. It passed:
+
+  ============ ===================== =====================
+  rail         run 35                run 41 (joined)
+  ============ ===================== =====================
+  VDD          2.60% (31.2 mV)       0.63% (7.6 mV)
+  VSS          1.01% (12.1 mV)       0.82% (9.8 mV)
+  ============ ===================== =====================
+
+  Run 41 ran no other check on that database (DRC and LVS among them), so
+  it stands for the grid's effect only; the chip of run 40, built with the
+  joins from the grid stage on, is the one to sign off.
+* A run of ``--only electrical,slack,ir`` on run 35's chip after its pending
+  rows were removed was stopped to free cores for run 41; run 35's full run
+  already shows both checks failing only on those rows.
 

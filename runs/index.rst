@@ -47,6 +47,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 34  3a48754  raindrop8  sign-off, partial   -0.004   -0.004    --       0        --    run 32's chip; 12 checks pass by landing, LVS among them; electrical (fanout 16 on one clock buffer), slack and the routing tool row fail
 35  f5f66cf  raindrop8  sign-off FAIL       +0.034   0.000     +0.025    0        0     rebuilt from the tree stage at 49f44c8 (fanout split, ECO setup margin); 26 pass, levels and goals among them; ir fails (VDD 2.60%), routing tool row open
 37  49f44c8  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass
+39  f5f66cf  channel8   release PASS        +0.086   0.000     +0.078    0        0     --release on run 30's layout; 29 checks pass, record among them
+41  0ae1bcf  raindrop8  ir (--only)         --       --        --        --       --    run 35's routed chip with the straps joined to the ring: VDD 0.63%, VSS 0.82% (run 35: 2.60%, 1.01%)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -62,4 +64,4 @@ Records:
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
 * :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 27.
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
-* :doc:`derivative`: the eight-channel derivative, runs 30 to 40.
+* :doc:`derivative`: the eight-channel derivative, runs 30 to 41.
