@@ -324,3 +324,32 @@ Runs 36 and 38 to 40
   rows were removed was stopped to free cores for run 41; run 35's full run
   already shows both checks failing only on those rows.
 
+Own checks of the derivative on run 35
+--------------------------------------
+
+``make derivative-own-checks`` on run 35's chip (sign-off files of runs 37
+and 35) gave:
+
+=================== ======================================================
+check               result
+=================== ======================================================
+scan shift          channel8 1 chain of 1,790 flops; raindrop8 4 chains of
+                    4,664 flops, 27,986 bits each, no mismatch: pass
+flat timing         8 channel copies; func setup +0.034 ns, hold +0.034 ns
+                    (fast); shift setup +5.298 ns, hold +0.068 ns: pass
+smp_clk             insertion 1.236 to 1.322 ns, skew 0.087 ns (slow): pass
+utilization         51.95% of the square core: pass
+electromigration    channel8 16.5% of the limit: pass; raindrop8 **218.6%**
+                    on VDD Metal1 at (375.47, 1537.83) um, 286 segments over
+                    their limit: fail
+signal layers       no signal wire above Metal5 at either level: pass
+=================== ======================================================
+
+The electromigration miss has the IR drop's cause: with the VDD straps cut
+short of the ring, the core's VDD ran from the west ring along the Metal1
+rails, which reach the ring. The same check on run 41's currents (the
+joined grid) gave 51.5% of the limit on VDD Metal1 at the same place and
+no segment over its limit (``make electromigration-raindrop`` in the tree,
+with ``RAINDROP_SIGNOFF`` naming run 41's folder). It is to be run again on
+run 40's chip.
+

@@ -126,7 +126,7 @@ from a clean checkout to its end.** State at this commit:
 | `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no tree buffer over fanout 8; no DRC or antenna violation; flow's final setup +0.034 ns, hold +0.016 ns | run 35 |
 | `raindrop8` sign-off | SIGNOFF FAIL: 26 checks pass (levels, goals with the die-area goal, LVS, DRC, bench, gate level, mutants, coverage, crossings, power among them); setup +0.034 ns, hold +0.025 ns; `ir` fails: VDD drops 2.60% against 2%, since the grid's TopMetal2 straps stop short of the core ring; `routing` open on release 1.0's tool row | run 35 |
 | grid fix for the drop | `derivative/grid.tcl` joins the straps to the ring (26 VDD and 42 VSS extensions); sign-off's `ir` check on run 35's routed chip with the joins added passes: VDD 0.63%, VSS 0.82%; the rebuild from the grid stage (run 40) had not finished at this commit, and `raindrop8:ir` stays in `signoff/pending` until it is signed off | runs 40, 41 |
-| own checks on run 32's chip | scan shift through four chains of 4,664 flops, smp_clk (insertion 1.240 to 1.328 ns, skew 0.088 ns), utilization 51.95%, signal layers, `channel8` EM pass; flat timing failed on run 32's 4 ps miss; `raindrop8` EM had no current file (run 34 stopped before `ir`) | `make derivative-own-checks` |
+| own checks on run 35's chip | scan shift through four chains of 4,664 flops, flat timing (setup +0.034 ns, hold +0.034 ns), smp_clk (1.236 to 1.322 ns, skew 0.087 ns), utilization 51.95%, signal layers, `channel8` EM 16.5%: pass; `raindrop8` EM **fails, 218.6%** of the limit on VDD Metal1 by the ring, the drop's cause; 51.5% on run 41's joined grid | `make derivative-own-checks`; run 41 |
 | bonding list | built, the 56 pads in release 1.0's order on the larger die | run 35 |
 | release runs | `channel8 --release`: SIGNOFF PASS, 29 checks; `raindrop8 --release` not run | run 39 |
 | hand-off views, `make derivative` from a clean checkout | not run; run 38 (a clean `make derivative`) was stopped during the top's routing to free cores | |
