@@ -139,3 +139,48 @@ handoff-compare`` does the same. The comparison was seen to fail on a
 changed file, a missing file and an unlisted file in a hand-off folder made
 for the purpose. At the time of this record run 29 was still building the
 revision, so the list ``runs/release-1.0.sha256`` is not committed yet.
+
+Run 36: a rebuild with the derivative's script changes
+------------------------------------------------------
+
+Commit 49f44c8 changed two scripts that ``make signoff`` runs: the top's
+tree stage splits the loads of any tree buffer over Liberty's fanout limit,
+and the top's post-route ECO takes its setup margin from a derivative's
+closure file (none for release 1.0). Run 36 is ``make signoff`` at 49f44c8 in
+a fresh clone with an empty build folder and no lock folder beside it,
+with the flow's 4 threads, on the same machine as runs 29 and 35.
+
+Frozen part, to the hand-off:
+
+=================== ======================================================
+item                run 36, frozen chip
+=================== ======================================================
+channel             SIGNOFF PASS: 27 passed; lock not applicable
+chip                SIGNOFF OPEN: 28 passed, ``routing`` open (tool row);
+                    lock not applicable
+flat timing         func setup +0.048 ns (slow)
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns (slow)
+scan shift          channel 1,737 flops; top 4 chains of 3,684 to 3,686
+utilization         52.18%
+electromigration    11.6% (channel), 40.5% (top) of the limit
+signal layers       no signal wire above Metal5
+=================== ======================================================
+
+The tree stage's log reads ``tree fanout: 0 tree buffers over the limit of
+8 split``. The five hand-off files of the issue's table have exactly its
+sums again, and all 25 hand-off files of the frozen chip (GDS, netlists,
+LEF, Liberty and SPEF of each corner without its date line, SDC of each mode,
+bonding list) equal run 29's. So do the databases compared: the channel's
+``final.odb`` and ``final.def``, and the top's ``2_pdn.odb``, ``4_cts.odb``,
+``7_eco.odb``, ``final.odb``, ``final.def`` and ``final.gds``. The top's
+``sealed.gds``, the seal step's intermediate stream, has the same size and
+differs in 2,256 bytes; the first of them are the date fields of its
+library and structure headers, and the rest were not examined. It is not a
+hand-off file, and the filled ``final.gds`` made from it is equal.
+
+At this record run 36 was building the revision (``make eco``), so the
+revision's hand-off and the full list ``runs/release-1.0.sha256`` are still
+to come. Commit 0ae1bcf after it added the grid hook (``GRID_TCL``, unset
+for release 1.0) to the top's grid stage, which a later clean run has to
+cover too.
+
