@@ -45,6 +45,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 32  796d2ec  raindrop8  routed, ECO, final  -0.004   -0.004    +0.059    0        0     bands 60.48 um; 4 chains of 4,664; flow's final report
 33  d3c9858  channel8   sign-off FAIL       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass, record had no row yet
 34  3a48754  raindrop8  sign-off, partial   -0.004   -0.004    --       0        --    run 32's chip; 12 checks pass by landing, LVS among them; electrical (fanout 16 on one clock buffer), slack and the routing tool row fail
+36  49f44c8  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 with the tree and ECO script changes: frozen chip's 25 hand-off files equal run 29's; revision still building at the record
 35  f5f66cf  raindrop8  sign-off FAIL       +0.034   0.000     +0.025    0        0     rebuilt from the tree stage at 49f44c8 (fanout split, ECO setup margin); 26 pass, levels and goals among them; ir fails (VDD 2.60%), routing tool row open
 37  49f44c8  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass
 39  f5f66cf  channel8   release PASS        +0.086   0.000     +0.078    0        0     --release on run 30's layout; 29 checks pass, record among them

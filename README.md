@@ -130,7 +130,7 @@ from a clean checkout to its end.** State at this commit:
 | bonding list | built, the 56 pads in release 1.0's order on the larger die | run 35 |
 | release runs | `channel8 --release`: SIGNOFF PASS, 29 checks; `raindrop8 --release` not run | run 39 |
 | hand-off views, `make derivative` from a clean checkout | not run; run 38 (a clean `make derivative`) was stopped during the top's routing to free cores | |
-| release 1.0 rebuilt unchanged with the changed flow scripts | run 36 (clean `make signoff` at 49f44c8, no lock folder beside it) was running at this commit: channel SIGNOFF PASS, 27 checks; the grid hook of 0ae1bcf came after it | run 36 |
+| release 1.0 rebuilt unchanged with the changed flow scripts | frozen chip: yes, run 36 (clean `make signoff` at 49f44c8, no lock folder beside it): channel SIGNOFF PASS 27, chip OPEN 28 on the tool row, own checks pass, all 25 hand-off files and the main databases equal run 29's; the revision was still building at this commit, and the grid hook of 0ae1bcf came after it | run 36 |
 
 ## RTL freeze
 
