@@ -55,11 +55,13 @@ derivative-depth: derivative-sources
 
 # the derivative from a clean checkout to gds, its sign-off runs, the project's own checks and its
 # hand-off views; outside make signoff, so that release 1.0's run keeps its length
+# channel8's sign-off (4 jobs) runs beside the top's flow, which only reads channel8's views
 derivative:
 	$(MAKE) derivative-channel
 	@status=0; \
-	$(SIGNOFF) run signoff/channel8.toml -j 8 --record --out build/signoff/channel8 || status=1; \
-	$(MAKE) derivative-raindrop || exit 1; \
+	$(SIGNOFF) run signoff/channel8.toml -j 4 --record --out build/signoff/channel8 & channel8_signoff=$$!; \
+	$(MAKE) derivative-raindrop || { wait $$channel8_signoff; exit 1; }; \
+	wait $$channel8_signoff || status=1; \
 	$(SIGNOFF) run signoff/raindrop8.toml -j 8 --record --out build/signoff/raindrop8 || status=1; \
 	$(MAKE) derivative-own-checks || status=1; \
 	$(MAKE) derivative-handoff || status=1; \
