@@ -98,7 +98,7 @@ $(RAINDROP_DIR)/5_global_route.odb: $(RAINDROP_DIR)/global_route.stamp
 	@grep -E "^(channel diodes|rebuffer chains|worst slack|tns)|^Total  " $(RAINDROP_DIR)/global_route.log
 
 $(RAINDROP_DIR)/route.stamp: content-stamps $(RAINDROP_DIR)/5_global_route.odb flow/scripts/raindrop_corners.tcl \
-		flow/scripts/raindrop_route.tcl
+		flow/scripts/raindrop_route.tcl $(CLOSURE_TCL)
 	$(stamp)
 
 $(RAINDROP_DIR)/6_route.odb: $(RAINDROP_DIR)/route.stamp

@@ -12,10 +12,17 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# closure parameters of a derivative, in the file that CLOSURE_TCL names; release 1.0 routes to
+# the router's 64 iterations (its top has no violation left after the 13th)
+set route_end_iter 64
+if {[info exists ::env(CLOSURE_TCL)] && $::env(CLOSURE_TCL) ne ""} {
+    source $::env(CLOSURE_TCL)
+}
+
 # detailed route
 detailed_route \
     -output_drc build/raindrop/6_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $route_end_iter \
     -verbose 1
 check_antennas -report_file build/raindrop/6_antenna.rpt
 write_db build/raindrop/6_route.odb
