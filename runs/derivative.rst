@@ -353,3 +353,120 @@ no segment over its limit (``make electromigration-raindrop`` in the tree,
 with ``RAINDROP_SIGNOFF`` naming run 41's folder). It is to be run again on
 run 40's chip.
 
+
+Runs 42 and 43: a clean run, and the route's stubborn markers
+-------------------------------------------------------------
+
+Run 42 is ``make derivative`` at 345f1c6 in a fresh clone with an empty
+build folder and no lock folder beside it. From this commit on ``make
+derivative`` runs ``channel8``'s sign-off (4 jobs) beside the top's flow,
+which only reads ``channel8``'s views. ``channel8`` gave ``SIGNOFF PASS
+channel8: 27 passed`` (``lock`` not applicable without the lock folder), with
+run 37's figures: setup +0.086 ns, hold +0.078 ns, 11.52 mW, IR 0.08%, the
+bench in 58 s. Its ``final.odb``, ``final.gds`` and ``final.v`` equal those
+of the working tree's ``channel8``, on which run 43 builds. Run 42 was
+stopped in the top's detailed route, for the reason below; it is not the
+derivative's clean run.
+
+Class 4, detailed-route run time. Run 40's route log:
+
+::
+
+    [INFO DRT-0195] Start 12th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 2.
+    Viol/Layer      Metal2
+    Metal Spacing        2
+
+A scratch copy of run 40's route (the same global-route database, filler and
+eight threads, with a DRC report after each iteration) located the two
+markers, a short and a spacing on Metal2 between ``net8690``, the output of
+the placement buffer ``place8690`` (``sg13g2_buf_1`` at 1607.04, 1512.00
+um), and the clock net ``clknet_0_u_core.u_host_if.fit_r0_clk``, which passes
+over that pin at (1608.5, 1514.9) um. They stayed from the 12th iteration
+through the 15th, each stubborn iteration taking about 3 min, and the router
+goes on to its 64th: up to about 2.5 h more for two markers, in a run that
+has to fit one session. Run 35's route, on the same placement without the
+grid's joins, had ended clean.
+
+Cause: a pin-access conflict between a signal pin and a clock trunk in one
+gcell, which the router's repair iterations revisit with the same guides.
+Fix: the top's route takes its iteration count from the closure file
+(``route_end_iter``, 20 for the derivative; release 1.0 keeps 64, its top
+being clean after the 13th); markers left after the 20th go to the
+post-route ECO, whose detailed route works over the whole die again with
+the nets that it changed, as it does in every run.
+
+Run 43 rebuilt ``raindrop8`` in the working tree from the route stage at
+f302eda. The route ended clean at the 16th iteration, below the cap, so the
+cap was not reached in this run:
+
+================================= ======================== ========================
+figure                            run 35                   run 43
+================================= ======================== ========================
+grid joins (VDD, VSS)             none                     26, 42 (43 VDD left out)
+detailed route violations         0                        0 (16th iteration)
+route antenna nets                50, then 0 after the ECO 50, then 0 after the ECO
+post-route ECO                    40 cells, 79 nets        40 cells, 79 nets
+flow's final setup (slow)         +0.034 ns                +0.034 ns
+flow's final hold (fast, func)    +0.016 ns                +0.016 ns
+================================= ======================== ========================
+
+Run 43's sign-off (``signoff run signoff/raindrop8.toml -j 8 --record`` at
+e794763, with the ``raindrop8:ir`` pending row taken out beforehand):
+
+::
+
+    SIGNOFF FAIL raindrop8 (not signed off): 28 passed; failed: drc; open: routing;
+    not applicable: frozen, rebuilt, faults, record
+
+``ir`` passes with run 41's figures, VDD 0.63% (7.57 mV) and VSS 0.82%
+(9.83 mV), so the row stays out. Setup +0.034 ns and hold +0.024 ns, 141.95
+mW in all; ``levels``, ``goals``, ``lvs``, ``bench`` (17), ``gatesim`` (24
+of 24), ``mutants``, ``coverage``, ``crossings`` and ``power`` pass;
+``routing`` is open on release 1.0's tool row. The rows that ``--record``
+wrote to ``runs/signoff.csv`` equal run 35's.
+
+Class 5, DRC of the grid's joins, new in run 43:
+
+::
+
+    fail rule/TM2.b: 30 of '5.25. TM2.b: Min. TopMetal2 space or notch: 2.0 μm.' at (344.68, 379.15) in raindrop, (344.68, 679.15) in raindrop, (330.68, 628.33) in raindrop and 27 more
+    fail rule/TV2.a: 435 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 µm' at (2481.08, 2363.15) in raindrop, (2483.04, 2363.15) in raindrop, (2485.00, 2363.15) in raindrop and 432 more
+    fail rule/TV2.b: 315 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (2488.92, 1464.13) in raindrop, (2485.00, 1464.13) in raindrop, (2483.04, 1464.13) in raindrop and 312 more
+
+Cause, read from run 43's grid database at the first markers: the joins
+were kept clear of other nets' TopMetal2 only, while the pads' own
+connections to the ring of the same net also stand on TopMetal2 at the
+ring. At (2485.0, 2363.15) um the VDD join (y 2362.32 to 2368.32 um) and its
+via of 3 x 5 cuts overlap a VDD pad connection (y 2353.33 to 2366.66 um) and
+that connection's via of 6 x 5 cuts on the same ring spot, so the two cut
+arrays fall on each other out of step (TV2.a, TV2.b). At (344.68, 379.15)
+um a VSS join ends 1.67 um from a VSS pad connection, and at (330.68,
+628.33) um a VDD join ends 0.01 um from one, each a notch under TopMetal2's
+2.0 um (TM2.b). Fix, made after run 43 and not yet rebuilt: a join keeps TopMetal2's
+spacing from the same net's pad connections (the shorter TopMetal2 shapes
+of the net that reach into a ring) as well; where it overlaps one, it takes
+no via of its own, since that connection's via already joins the spot to the
+ring. A scratch run of the top's grid stage with it, on run 43's floorplan,
+gave::
+
+    grid: VDD straps on TopMetal2, 12 extensions to the ring added (12 on a pad's connection, without a via of their own), 43 left out where another net's shape stands, 14 where a pad's connection of the net is nearer than the spacing
+    grid: VSS straps on TopMetal2, 26 extensions to the ring added (25 on a pad's connection, without a via of their own), 0 left out where another net's shape stands, 16 where a pad's connection of the net is nearer than the spacing
+
+with both rails connected. That is 12 VDD joins where run 43 had 26, so the
+drop and the current density have to be signed off again on the rebuilt
+chip, with its DRC; neither was run on this grid.
+
+Own checks of ``raindrop8`` on run 43 (``make derivative-own-checks``, with
+run 37's ``channel8`` sign-off files): all pass. Scan shift through four
+chains of 4,664 flops (channel8 1,790); flat timing func setup +0.034 ns and
+hold +0.034 ns, shift hold +0.068 ns; smp_clk 1.236 to 1.322 ns with 0.087
+ns skew (slow); utilization 51.95%; electromigration 16.5% (channel8) and
+51.5% (raindrop8) of the limit, where run 35 gave 218.6%; no signal wire
+above Metal5.
+
+A clean ``make derivative`` at 0407bee (the closure file's comment
+corrected) was started in a fresh clone and stopped in ``channel8``'s
+routing once run 43's DRC miss was known, since its chip would carry the
+same joins. Run 44, a clean ``make signoff`` of release 1.0 at f302eda,
+is recorded in the release record.

@@ -50,6 +50,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 37  49f44c8  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     run 30's layout; 28 checks pass
 39  f5f66cf  channel8   release PASS        +0.086   0.000     +0.078    0        0     --release on run 30's layout; 29 checks pass, record among them
 41  0ae1bcf  raindrop8  ir (--only)         --       --        --        --       --    run 35's routed chip with the straps joined to the ring: VDD 0.63%, VSS 0.82% (run 35: 2.60%, 1.01%)
+42  345f1c6  channel8   make derivative     +0.086   0.000     +0.078    0        0     clean clone: channel8 SIGNOFF PASS 27 with run 37's figures; stopped in the top's route (class 4)
+43  e794763  raindrop8  sign-off FAIL       +0.034   0.000     +0.024    0        780   rebuilt from the route at f302eda with the joined grid: ir passes (VDD 0.63%), own checks pass (EM 51.5%); drc fails on the joins (class 5)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -65,4 +67,4 @@ Records:
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
 * :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 27.
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
-* :doc:`derivative`: the eight-channel derivative, runs 30 to 41.
+* :doc:`derivative`: the eight-channel derivative, runs 30 to 43.

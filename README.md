@@ -110,9 +110,9 @@ derivative" gives its sizes, outlines, bus depths and chains, and
 
 ![eight-channel chip, routed](runs/raindrop8_routed.png)
 
-The picture is `raindrop8` routed, sealed and filled in run 35 (two rows of
-four channels about the spine, the engine SRAMs offset along it, pad ring),
-reduced in size.
+The picture is `raindrop8` routed, sealed and filled in run 43 (two rows of
+four channels about the spine, the engine SRAMs offset along it, the grid's
+TopMetal2 straps joined to the core ring, pad ring), reduced in size.
 
 **Release 1.1 is not signed off, and `make derivative` has not yet been run
 from a clean checkout to its end.** State at this commit:
@@ -120,17 +120,16 @@ from a clean checkout to its end.** State at this commit:
 | item | state | run |
 |---|---|---|
 | first synthesis | `channel8` 10,508 logic cells of 23,100; `raindrop8` top 23,816 of 56,000 | specification |
-| bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 to 61 s against the 40 s that sign-off advises | `make derivative-bench`, CI; runs 35, 37 |
+| bench on `raindrop8`, 12 runs and release 1.0's 6 extra runs | all pass; sample rate 100%, no FIFO overflow; 58 to 61 s against the 40 s that sign-off advises | `make derivative-bench`, CI; runs 35, 37, 43 |
 | bus depths | release 1.0's depth kept; each depth raised by one passes the register, contention and tracking runs (9 of 9) | `make derivative-depth`, run in a clone at the committed patches |
-| `channel8` sign-off | **SIGNOFF PASS, 28 checks**: setup +0.086 ns, hold +0.078 ns, 11.52 mW, IR 0.08%, bench, gate level, coverage, mutants, DRC, LVS | run 37 |
-| `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no tree buffer over fanout 8; no DRC or antenna violation; flow's final setup +0.034 ns, hold +0.016 ns | run 35 |
-| `raindrop8` sign-off | SIGNOFF FAIL: 26 checks pass (levels, goals with the die-area goal, LVS, DRC, bench, gate level, mutants, coverage, crossings, power among them); setup +0.034 ns, hold +0.025 ns; `ir` fails: VDD drops 2.60% against 2%, since the grid's TopMetal2 straps stop short of the core ring; `routing` open on release 1.0's tool row | run 35 |
-| grid fix for the drop | `derivative/grid.tcl` joins the straps to the ring (26 VDD and 42 VSS extensions); sign-off's `ir` check on run 35's routed chip with the joins added passes: VDD 0.63%, VSS 0.82%; the rebuild from the grid stage (run 40) had not finished at this commit, and `raindrop8:ir` stays in `signoff/pending` until it is signed off | runs 40, 41 |
-| own checks on run 35's chip | scan shift through four chains of 4,664 flops, flat timing (setup +0.034 ns, hold +0.034 ns), smp_clk (1.236 to 1.322 ns, skew 0.087 ns), utilization 51.95%, signal layers, `channel8` EM 16.5%: pass; `raindrop8` EM **fails, 218.6%** of the limit on VDD Metal1 by the ring, the drop's cause; 51.5% on run 41's joined grid | `make derivative-own-checks`; run 41 |
-| bonding list | built, the 56 pads in release 1.0's order on the larger die | run 35 |
+| `channel8` sign-off | **SIGNOFF PASS, 28 checks**: setup +0.086 ns, hold +0.078 ns, 11.52 mW, IR 0.08%, bench, gate level, coverage, mutants, DRC, LVS; a clean `make derivative` gave the same figures and databases (27 checks, no lock folder beside it) | runs 37, 42 |
+| `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no tree buffer over fanout 8; grid straps joined to the core ring (26 VDD, 42 VSS); detailed route clean; flow's final setup +0.034 ns, hold +0.016 ns | run 43 |
+| `raindrop8` sign-off | SIGNOFF FAIL: 28 checks pass (levels, goals with the die-area goal, IR with VDD 0.63% and VSS 0.82%, LVS, bench, gate level, mutants, coverage, crossings, power 141.95 mW among them); setup +0.034 ns, hold +0.024 ns; **`drc` fails**: 780 TopMetal2 and TopVia2 markers where the grid's joins meet the pads' own ring connections (cause in `runs/derivative.rst`, class 5; `derivative/grid.tcl` now keeps the joins clear of those connections, 12 VDD and 26 VSS joins in a scratch run of the grid stage; the chip is not yet rebuilt with it); `routing` open on release 1.0's tool row | run 43 |
+| own checks on run 43's chip | all pass: scan shift through four chains of 4,664 flops, flat timing (setup +0.034 ns, hold +0.034 ns), smp_clk (1.236 to 1.322 ns, skew 0.087 ns), utilization 51.95%, EM 16.5% (`channel8`) and 51.5% (`raindrop8`), signal layers | `make derivative-own-checks`, run 43 |
+| bonding list | built, the 56 pads in release 1.0's order on the larger die | runs 35, 43 |
 | release runs | `channel8 --release`: SIGNOFF PASS, 29 checks; `raindrop8 --release` not run | run 39 |
-| hand-off views, `make derivative` from a clean checkout | not run; run 38 (a clean `make derivative`) was stopped during the top's routing to free cores | |
-| release 1.0 rebuilt unchanged with the changed flow scripts | frozen chip: yes, run 36 (clean `make signoff` at 49f44c8, no lock folder beside it): channel SIGNOFF PASS 27, chip OPEN 28 on the tool row, own checks pass, all 25 hand-off files and the main databases equal run 29's; the revision was still building at this commit, and the grid hook of 0ae1bcf came after it | run 36 |
+| hand-off views, `make derivative` from a clean checkout | not run to the end: run 42 (clean, at 345f1c6) passed `channel8` and was stopped in the top's route, whose stubborn markers led to the route's iteration cap (class 4) | run 42 |
+| release 1.0 rebuilt unchanged with the changed flow scripts | frozen chip: yes at 49f44c8 (run 36: all 25 hand-off files and the main databases equal run 29's); run 44, a clean `make signoff` at f302eda covering the grid hook and the route's iteration parameter, was building the top at this commit | runs 36, 44 |
 
 ## RTL freeze
 
