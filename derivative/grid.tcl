@@ -6,7 +6,12 @@
 # ring's supply connections on TopMetal2 cross the ring at the pad pitch, and on the
 # derivative's die they lie across most extensions (run 35: one of the 35 VDD straps reached a
 # ring, and VDD dropped 2.60% against 2%). Each strap is extended here to the ring of its net on
-# either side where the way is free by TopMetal2's spacing, with a via onto the ring
+# either side where the way is free by TopMetal2's spacing, with a via onto the ring.
+# The pads' own connections to the ring of the same net stand on TopMetal2 as well (run 43's DRC:
+# a join whose via fell on such a connection's via broke TopVia2's width and spacing, and joins
+# that ended short of one left notches under TopMetal2's 2.0 um). A join that overlaps such a
+# connection at the ring takes no via of its own, since that connection's via already joins the
+# spot to the ring; a join that would end within TopMetal2's spacing of one is left out
 proc join_straps_to_ring {block net_name} {
     set tech [ord::get_db_tech]
     set top [$tech findLayer TopMetal2]
@@ -39,6 +44,18 @@ proc join_straps_to_ring {block net_name} {
             lappend core_straps $strap
         }
     }
+    # the same net's shorter shapes on TopMetal2 that reach into a ring are the pads' connections
+    set connections {}
+    foreach strap $straps {
+        if {[lsearch -exact $core_straps $strap] >= 0} continue
+        lassign $strap a c
+        foreach ring [list $west $east] {
+            if {$a < [lindex $ring 1] && $c > [lindex $ring 0]} {
+                lappend connections [lrange $strap 0 3]
+                break
+            }
+        }
+    }
     set straps $core_straps
     set others {}
     foreach other [$block getNets] {
@@ -53,6 +70,8 @@ proc join_straps_to_ring {block net_name} {
     }
     set added 0
     set blocked 0
+    set near_connection 0
+    set on_connection 0
     foreach strap $straps {
         lassign $strap x0 x1 y0 y1 swire
         set ends {}
@@ -76,14 +95,35 @@ proc join_straps_to_ring {block net_name} {
                 incr blocked
                 continue
             }
+            # the same net's pad connections: an overlap at the ring takes that connection's via,
+            # a gap under TopMetal2's spacing would leave a notch
+            set via_needed 1
+            foreach connection $connections {
+                lassign $connection a c b d
+                set overlaps [expr {$a < $to && $c > $from && $b < $y1 && $d > $y0}]
+                set near [expr {$a < $to + $spacing && $c > $from - $spacing && $b < $y1 + $spacing && $d > $y0 - $spacing}]
+                if {$overlaps} {
+                    set via_needed 0
+                } elseif {$near} {
+                    set free 0
+                }
+            }
+            if {!$free} {
+                incr near_connection
+                continue
+            }
             odb::dbSBox_create $swire $top $from $y0 $to $y1 STRIPE
-            set via [ring_via $block $tech [expr {[lindex $ring 1] - [lindex $ring 0]}] [expr {$y1 - $y0}]]
-            odb::dbSBox_create $swire $via [expr {([lindex $ring 0] + [lindex $ring 1]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+            if {$via_needed} {
+                set via [ring_via $block $tech [expr {[lindex $ring 1] - [lindex $ring 0]}] [expr {$y1 - $y0}]]
+                odb::dbSBox_create $swire $via [expr {([lindex $ring 0] + [lindex $ring 1]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+            } else {
+                incr on_connection
+            }
             incr added
         }
     }
-    puts [format "grid: %s straps on TopMetal2, %d extensions to the ring added, %d left out where another net's shape stands" \
-        $net_name $added $blocked]
+    puts [format "grid: %s straps on TopMetal2, %d extensions to the ring added (%d on a pad's connection, without a via of their own), %d left out where another net's shape stands, %d where a pad's connection of the net is nearer than the spacing" \
+        $net_name $added $on_connection $blocked $near_connection]
 }
 
 # a via between TopMetal1 and TopMetal2 of the ring's width and the strap's height, taken from
