@@ -184,3 +184,17 @@ to come. Commit 0ae1bcf after it added the grid hook (``GRID_TCL``, unset
 for release 1.0) to the top's grid stage, which a later clean run has to
 cover too.
 
+
+Run 44: a rebuild with the grid hook and the route's iteration parameter
+------------------------------------------------------------------------
+
+After run 36, commit 0ae1bcf added the grid hook (``GRID_TCL``) to the top's
+grid stage and f302eda the route's iteration count (``route_end_iter``, 64
+unless a closure file sets it) to the top's detailed route; release 1.0 sets
+neither, and its top's route is clean after its 13th iteration (run 36's
+log). Run 44 is ``make signoff`` at f302eda in a fresh clone with an empty
+build folder and no lock folder beside it, with the flow's 4 threads; a first
+start at 345f1c6 was stopped in the top's clock-tree stage when f302eda
+changed the route script. At this record run 44 had signed off the channel
+and was signing off the frozen chip; its comparison with run 36's lists and
+the full list ``runs/release-1.0.sha256`` are still to come.

@@ -27,8 +27,13 @@ Release 1.0 is the frozen chip and its E1C pilot revision, built as an ECO
 on the frozen databases. Its figures come from run 28: `make signoff` at
 commit e3b334e in a fresh clone with an empty build folder, which rebuilt
 every level of both chips, ran sign-off, the own checks and the hand-off,
-and ended with status 0 (`runs/release-1.0.rst`). Later commits change only
-documents and the wording of `signoff/pending`.
+and ended with status 0 (`runs/release-1.0.rst`). Later commits change
+documents, the wording of `signoff/pending`, and shared flow scripts for the
+derivative: a tree-fanout split that finds nothing to split in release 1.0's
+trees, and parameters (ECO setup margin, grid hook, route iterations) that
+release 1.0 leaves at its values. Run 36 rebuilt the frozen chip unchanged
+with the first two; run 44 covers the rest and was still running at this
+commit.
 
 **The design is not signed off.** Both channels are SIGNOFF PASS, and both
 chips are SIGNOFF OPEN on one tool row, as below.
@@ -128,8 +133,8 @@ from a clean checkout to its end.** State at this commit:
 | own checks on run 43's chip | all pass: scan shift through four chains of 4,664 flops, flat timing (setup +0.034 ns, hold +0.034 ns), smp_clk (1.236 to 1.322 ns, skew 0.087 ns), utilization 51.95%, EM 16.5% (`channel8`) and 51.5% (`raindrop8`), signal layers | `make derivative-own-checks`, run 43 |
 | bonding list | built, the 56 pads in release 1.0's order on the larger die | runs 35, 43 |
 | release runs | `channel8 --release`: SIGNOFF PASS, 29 checks; `raindrop8 --release` not run | run 39 |
-| hand-off views, `make derivative` from a clean checkout | not run to the end: run 42 (clean, at 345f1c6) passed `channel8` and was stopped in the top's route, whose stubborn markers led to the route's iteration cap (class 4) | run 42 |
-| release 1.0 rebuilt unchanged with the changed flow scripts | frozen chip: yes at 49f44c8 (run 36: all 25 hand-off files and the main databases equal run 29's); run 44, a clean `make signoff` at f302eda covering the grid hook and the route's iteration parameter, was building the top at this commit | runs 36, 44 |
+| hand-off views, `make derivative` from a clean checkout | not run to the end: run 42 (clean, at 345f1c6) passed `channel8` and was stopped in the top's route, whose stubborn markers led to the route's iteration cap (class 4); run 45, a clean `make derivative` at 0436e52 with the grid fix, was building `channel8` at this commit | runs 42, 45 |
+| release 1.0 rebuilt unchanged with the changed flow scripts | frozen chip: yes at 49f44c8 (run 36: all 25 hand-off files and the main databases equal run 29's); run 44, a clean `make signoff` at f302eda covering the grid hook and the route's iteration parameter, was signing off the frozen chip at this commit | runs 36, 44 |
 
 ## RTL freeze
 
