@@ -453,9 +453,32 @@ gave::
     grid: VDD straps on TopMetal2, 12 extensions to the ring added (12 on a pad's connection, without a via of their own), 43 left out where another net's shape stands, 14 where a pad's connection of the net is nearer than the spacing
     grid: VSS straps on TopMetal2, 26 extensions to the ring added (25 on a pad's connection, without a via of their own), 0 left out where another net's shape stands, 16 where a pad's connection of the net is nearer than the spacing
 
-with both rails connected. That is 12 VDD joins where run 43 had 26, so the
-drop and the current density have to be signed off again on the rebuilt
-chip, with its DRC; neither was run on this grid.
+with both rails connected. The kit's DRC deck, run alone with its TopVia2
+and TopMetal2 tables on a stream of each grid stage (pads, macros, channels
+and the grid; cells not yet placed left out), gave for run 43's grid TV2.a
+435, TV2.b 315 and TM2.b 90 markers (sign-off's TV2 counts; sign-off gave
+30 for TM2.b, and the two lists were not compared), and none for the new grid. That is a scratch check of two
+tables, not sign-off's DRC, which is still to be run on the rebuilt chip. The
+new grid has 12 VDD joins where run 43 had 26. Run 46 tried it with
+sign-off's drop analysis as run 41 did: run 43's routed database with its 68
+joins and their 68 vias taken out and the new ``derivative/grid.tcl``
+applied (the same 12 VDD and 26 VSS joins), under a scratch copy of
+``signoff/raindrop8.toml`` that names that database, with ``--only ir``:
+
+============ ===================== ===================== =====================
+figure       run 35 (no joins)     run 43 (old joins)    run 46 (new joins)
+============ ===================== ===================== =====================
+VDD drop     2.60%                 0.63%                 0.88%
+VSS drop     1.01%                 0.82%                 0.84%
+EM, top      218.6%                51.5%                 91.3% (VDD Metal1)
+============ ===================== ===================== =====================
+
+The EM figure is the own check ``make electromigration-raindrop`` on run
+46's currents; it passes with less margin than run 43's, since fewer VDD
+straps reach the ring. The joins left out for a pad connection within the
+spacing (14 VDD, 16 VSS) could be kept by closing the gap to that
+connection instead; that was not tried. Run 46 checked no other figure on
+that database.
 
 Own checks of ``raindrop8`` on run 43 (``make derivative-own-checks``, with
 run 37's ``channel8`` sign-off files): all pass. Scan shift through four
@@ -468,5 +491,7 @@ above Metal5.
 A clean ``make derivative`` at 0407bee (the closure file's comment
 corrected) was started in a fresh clone and stopped in ``channel8``'s
 routing once run 43's DRC miss was known, since its chip would carry the
-same joins. Run 44, a clean ``make signoff`` of release 1.0 at f302eda,
-is recorded in the release record.
+same joins. Run 45, a clean ``make derivative`` at 0436e52 (the new joins)
+in a fresh clone, was building ``channel8`` at this record. Run 44, a clean
+``make signoff`` of release 1.0 at f302eda, is recorded in the release
+record.

@@ -52,6 +52,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 41  0ae1bcf  raindrop8  ir (--only)         --       --        --        --       --    run 35's routed chip with the straps joined to the ring: VDD 0.63%, VSS 0.82% (run 35: 2.60%, 1.01%)
 42  345f1c6  channel8   make derivative     +0.086   0.000     +0.078    0        0     clean clone: channel8 SIGNOFF PASS 27 with run 37's figures; stopped in the top's route (class 4)
 43  e794763  raindrop8  sign-off FAIL       +0.034   0.000     +0.024    0        780   rebuilt from the route at f302eda with the joined grid: ir passes (VDD 0.63%), own checks pass (EM 51.5%); drc fails on the joins (class 5)
+46  0436e52  raindrop8  ir (--only)         --       --        --        --       --    run 43's routed chip with its joins replaced by the new ones (12 VDD, 26 VSS): VDD 0.88%, VSS 0.84%; EM 91.3% (own check)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -67,4 +68,4 @@ Records:
 * :doc:`raindrop-closure`: the top's misses of run 13 by class, their causes and fixes, runs 17 to 19 and 22.
 * :doc:`eco-e1c`: the E1C pilot revision, its edits A to G and runs 20, 21 and 23 to 27.
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
-* :doc:`derivative`: the eight-channel derivative, runs 30 to 43.
+* :doc:`derivative`: the eight-channel derivative, runs 30 to 46.

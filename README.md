@@ -129,7 +129,7 @@ from a clean checkout to its end.** State at this commit:
 | bus depths | release 1.0's depth kept; each depth raised by one passes the register, contention and tracking runs (9 of 9) | `make derivative-depth`, run in a clone at the committed patches |
 | `channel8` sign-off | **SIGNOFF PASS, 28 checks**: setup +0.086 ns, hold +0.078 ns, 11.52 mW, IR 0.08%, bench, gate level, coverage, mutants, DRC, LVS; a clean `make derivative` gave the same figures and databases (27 checks, no lock folder beside it) | runs 37, 42 |
 | `raindrop8` placed, trees, routed, ECO, seal ring, fill | four scan chains of 4,664 flops; no tree buffer over fanout 8; grid straps joined to the core ring (26 VDD, 42 VSS); detailed route clean; flow's final setup +0.034 ns, hold +0.016 ns | run 43 |
-| `raindrop8` sign-off | SIGNOFF FAIL: 28 checks pass (levels, goals with the die-area goal, IR with VDD 0.63% and VSS 0.82%, LVS, bench, gate level, mutants, coverage, crossings, power 141.95 mW among them); setup +0.034 ns, hold +0.024 ns; **`drc` fails**: 780 TopMetal2 and TopVia2 markers where the grid's joins meet the pads' own ring connections (cause in `runs/derivative.rst`, class 5; `derivative/grid.tcl` now keeps the joins clear of those connections, 12 VDD and 26 VSS joins in a scratch run of the grid stage; the chip is not yet rebuilt with it); `routing` open on release 1.0's tool row | run 43 |
+| `raindrop8` sign-off | SIGNOFF FAIL: 28 checks pass (levels, goals with the die-area goal, IR with VDD 0.63% and VSS 0.82%, LVS, bench, gate level, mutants, coverage, crossings, power 141.95 mW among them); setup +0.034 ns, hold +0.024 ns; **`drc` fails**: 780 TopMetal2 and TopVia2 markers where the grid's joins meet the pads' own ring connections (cause in `runs/derivative.rst`, class 5; `derivative/grid.tcl` now keeps the joins clear of those connections: 12 VDD and 26 VSS joins, no marker from the kit's TopVia2 and TopMetal2 tables on the grid stage, and on run 43's chip with the new joins sign-off's `ir` gives VDD 0.88% and VSS 0.84%, EM 91.3% (run 46); the chip is not yet rebuilt with it); `routing` open on release 1.0's tool row | run 43 |
 | own checks on run 43's chip | all pass: scan shift through four chains of 4,664 flops, flat timing (setup +0.034 ns, hold +0.034 ns), smp_clk (1.236 to 1.322 ns, skew 0.087 ns), utilization 51.95%, EM 16.5% (`channel8`) and 51.5% (`raindrop8`), signal layers | `make derivative-own-checks`, run 43 |
 | bonding list | built, the 56 pads in release 1.0's order on the larger die | runs 35, 43 |
 | release runs | `channel8 --release`: SIGNOFF PASS, 29 checks; `raindrop8 --release` not run | run 39 |
