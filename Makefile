@@ -40,9 +40,9 @@ floorplan-check: place-channel place-raindrop
 place: place-channel place-raindrop
 
 # every level from a clean checkout to gds, its sign-off run, the project's own checks and
-# the hand-off views, then the same for the E1C pilot revision. the channel is signed off
-# first, since the top's levels check reads its run. a failing run does not stop the hand-off
-# of the best database, but fails the target
+# the hand-off views, then the same for the E1C pilot revision, and the hand-off files against
+# release 1.0's checksums. the channel is signed off first, since the top's levels check reads
+# its run. a failing run does not stop the hand-off of the best database, but fails the target
 signoff:
 	$(MAKE) final-channel fill-channel views-channel image-channel
 	@status=0; \
@@ -56,4 +56,5 @@ signoff:
 	$(SIGNOFF) run signoff/raindrop_eco.toml -j 8 --record --out build/signoff/raindrop_eco || status=1; \
 	$(MAKE) revision-own-checks || status=1; \
 	$(MAKE) revision-handoff || status=1; \
+	$(MAKE) handoff-compare || status=1; \
 	exit $$status

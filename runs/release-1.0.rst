@@ -195,6 +195,45 @@ neither, and its top's route is clean after its 13th iteration (run 36's
 log). Run 44 is ``make signoff`` at f302eda in a fresh clone with an empty
 build folder and no lock folder beside it, with the flow's 4 threads; a first
 start at 345f1c6 was stopped in the top's clock-tree stage when f302eda
-changed the route script. At this record run 44 had signed off the channel
-and was signing off the frozen chip; its comparison with run 36's lists and
-the full list ``runs/release-1.0.sha256`` are still to come.
+changed the route script. The end of a session stopped run 44 in the frozen
+chip's sign-off, after the channel's. It was taken up again in the same
+clone with the rest of ``make signoff``'s recipe, from ``make final-raindrop
+fill-raindrop image-raindrop`` (nothing left to do) and the chip's sign-off
+on, followed by ``make handoff-sums``. The recipe ended with status 0.
+
+=================== ====================================== ======================================
+item                frozen chip                            E1C revision
+=================== ====================================== ======================================
+channel             SIGNOFF PASS: 27 passed                SIGNOFF PASS: 29 passed
+chip                SIGNOFF OPEN: 28 passed, ``routing``   SIGNOFF OPEN: 29 passed, ``routing``
+                    open (tool row)                        open (tool row)
+setup, hold         channel +0.445 / +0.070 ns; chip       channel +0.057 / +0.068 ns; chip
+                    +0.048 / +0.054 ns                     +0.048 / +0.054 ns
+flat timing         func setup +0.048 ns, hold +0.054 ns   the same
+                    (fast); shift hold +0.054 ns
+smp_clk             1.095 to 1.253 ns, skew 0.158 ns       the same
+scan shift          channel 1,737 flops; top 4 chains of   channel 1,790 flops; top 4 chains of
+                    3,684 to 3,686                         3,684 to 3,792
+utilization         52.18%                                 52.18%
+electromigration    11.6% (channel), 40.5% (top)           12.7% (channel), 41.2% (top)
+signal layers       no signal wire above Metal5            no signal wire above Metal5
+=================== ====================================== ======================================
+
+``lock`` was not applicable at each level, since no lock folder lay beside
+the clone, so the counts are one lower than run 28's. ``--record`` left
+``runs/signoff.csv`` unchanged, so every recorded figure equals run 28's.
+``routing`` fails on ``top_layer`` alone at both chips, with the same 28
+signal ports as before, while its own figures put no signal wire on TopMetal1
+or TopMetal2 (``wire_length_TopMetal2_um`` = 0), so signoff 1.6d still counts
+ports as wires and the tool row stands.
+
+``make handoff-sums`` listed 50 files: GDS, LEF, netlist and the power
+netlist, Liberty and SPEF of each corner, SDC of each mode, and the bonding
+list, for the frozen chip and the revision. The frozen chip's 25 equal run
+36's, and the ten entries of a clean rebuild of 1ea405e made elsewhere (the
+GDS and netlists of both levels of both chips and the two bonding lists)
+have exactly its sums. The list is committed as ``runs/release-1.0.sha256``,
+and ``make signoff`` now ends with ``make handoff-compare``, which gave
+``HANDOFF PASS: 50 files equal their release 1.0 checksums`` on run 44's
+hand-off folder. So release 1.0 rebuilds unchanged with every shared flow
+change up to f302eda, on this machine and at the flow's 4 threads.
