@@ -363,10 +363,10 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - synthesis and placement of ``raindrop8`` (four chains of 4,664
        flip-flops); the scan shift simulation and a clean ``make signoff``
        of release 1.0
-     - placement passes; the shift simulation passes on the routed
-       ``raindrop8`` of run 32 (four chains of 4,664 flip-flops, 27,986 bits
-       each, no mismatch); open until the rebuild of release 1.0 with the
-       changed scripts (run 36) compares equal
+     - passes: the shift simulation on the routed ``raindrop8`` of run 45
+       (four chains of 4,664 flip-flops, 27,986 bits each, no mismatch), and
+       run 44, a clean ``make signoff`` with every changed shared script,
+       whose 50 hand-off files of release 1.0 have the committed sums
    * - D2
      - The host interface waited a fixed 7 cycles for a channel's read data
        and the tracking engine took a dump word a fixed 4 cycles after its
@@ -393,6 +393,6 @@ and its bench runs (``+test=eco_*``); the run numbers are those of
      - The derived outline (2,816 um square) is a goal on ``die_area_um2``
        in the derivative's sign-off configuration.
      - sign-off's goals on ``raindrop8`` and the utilization check
-     - passes: ``goals`` passes in ``raindrop8``'s sign-off (run 35: die
+     - passes: ``goals`` passes in ``raindrop8``'s sign-off (runs 35 and 45: die
        7,929,856 um2 against the goal of 7,929,900), as does the utilization
        check (51.95%)

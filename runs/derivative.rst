@@ -274,11 +274,11 @@ each extension without a message; on at least one strap a VSS pad's
 connection on TopMetal2 lies across the extension's path. The core's VDD
 therefore enters mainly through one strap and the ring's corners.
 
-The fix, not yet made: every core strap joined to its ring on both sides,
+The fix, made after this run (runs 41 and 43): every core strap joined to its ring on both sides,
 where another net's shape does not stand in the way, for the derivative only
 (release 1.0's grid stays as it is), then the top rebuilt from the grid stage
-and signed off. The row ``raindrop8:ir`` in ``signoff/pending`` holds the
-miss until then.
+and signed off. The row ``raindrop8:ir`` in ``signoff/pending`` held the
+miss until run 43's IR passed.
 
 Runs 36 and 38 to 40
 --------------------
@@ -443,7 +443,7 @@ that connection's via of 6 x 5 cuts on the same ring spot, so the two cut
 arrays fall on each other out of step (TV2.a, TV2.b). At (344.68, 379.15)
 um a VSS join ends 1.67 um from a VSS pad connection, and at (330.68,
 628.33) um a VDD join ends 0.01 um from one, each a notch under TopMetal2's
-2.0 um (TM2.b). Fix, made after run 43 and not yet rebuilt: a join keeps TopMetal2's
+2.0 um (TM2.b). Fix, made after run 43 and built in run 45: a join keeps TopMetal2's
 spacing from the same net's pad connections (the shorter TopMetal2 shapes
 of the net that reach into a ring) as well; where it overlaps one, it takes
 no via of its own, since that connection's via already joins the spot to the
@@ -458,7 +458,7 @@ and TopMetal2 tables on a stream of each grid stage (pads, macros, channels
 and the grid; cells not yet placed left out), gave for run 43's grid TV2.a
 435, TV2.b 315 and TM2.b 90 markers (sign-off's TV2 counts; sign-off gave
 30 for TM2.b, and the two lists were not compared), and none for the new grid. That is a scratch check of two
-tables, not sign-off's DRC, which is still to be run on the rebuilt chip. The
+tables, not sign-off's DRC, which passed on the rebuilt chip in run 45. The
 new grid has 12 VDD joins where run 43 had 26. Run 46 tried it with
 sign-off's drop analysis as run 41 did: run 43's routed database with its 68
 joins and their 68 vias taken out and the new ``derivative/grid.tcl``
@@ -491,7 +491,68 @@ above Metal5.
 A clean ``make derivative`` at 0407bee (the closure file's comment
 corrected) was started in a fresh clone and stopped in ``channel8``'s
 routing once run 43's DRC miss was known, since its chip would carry the
-same joins. Run 45, a clean ``make derivative`` at 0436e52 (the new joins)
-in a fresh clone, was building ``channel8`` at this record. Run 44, a clean
-``make signoff`` of release 1.0 at f302eda, is recorded in the release
-record.
+same joins. Run 44, a clean ``make signoff`` of release 1.0 at f302eda, is
+recorded in the release record.
+
+Run 45: a clean make derivative
+-------------------------------
+
+Run 45 is ``make derivative`` at 0436e52 in a fresh clone with an empty
+build folder and no lock folder beside it, the flow on 4 threads (8 for
+detailed routing) and sign-off at 4 jobs for ``channel8`` and 8 for
+``raindrop8``. It was started at 13:34 and stopped by the end of the session
+in ``channel8``'s detailed route. It was started again at 14:27 in the same
+clone with the same command. The stages that had ended before kept their
+results, since each stage is redone only when the content of its inputs
+changes, and the run went on from ``channel8``'s detailed route to its end.
+
+============================ ============================== ==============================
+item                         ``channel8``                   ``raindrop8``
+============================ ============================== ==============================
+sign-off                     SIGNOFF PASS, 27 checks; lock  SIGNOFF OPEN, 28 checks pass;
+                             not applicable                 ``routing`` open (tool row);
+                                                            lock not applicable
+setup, slow corner           +0.086 ns                      +0.034 ns
+hold, worst corner           +0.078 ns                      +0.024 ns
+power, workload              11.52 mW                       141.95 mW
+IR drop                      0.08%                          VDD 0.88%, VSS 0.84%
+DRC                          passes                         passes (run 43: 780 markers)
+flow's final report          --                             setup +0.034 ns, hold +0.016 ns;
+                                                            ECO 40 cells, 79 nets
+============================ ============================== ==============================
+
+The top's detailed route was clean at its 16th iteration, as in run 43, and
+the global route's figures equal run 42's, since the new joins lie on
+TopMetal2 only. Every check of ``raindrop8`` but ``routing`` passes, DRC
+and IR among them, so class 5 is closed. ``routing`` fails on
+``top_layer`` alone, on the 28 signal ports that stand on the kit's bond
+pads, as in release 1.0 (tool row ``raindrop8:routing``). ``--record`` left
+``runs/signoff.csv`` unchanged, so both levels' figures equal the rows of
+runs 35 and 37.
+
+Own checks (``make derivative-own-checks``): all pass.
+
+==================== ============================================================
+check                run 45
+==================== ============================================================
+scan shift           ``channel8`` one chain of 1,790 flops; ``raindrop8`` four
+                     chains of 4,664, 27,986 bits each, no mismatch
+flat timing          func setup +0.034 ns (slow), hold +0.034 ns (fast); shift
+                     hold +0.068 ns
+smp_clk              1.236 to 1.322 ns, skew 0.087 ns (slow)
+utilization          51.95% of the core
+static IR drop       sign-off's at each level, within the shares of 1% and 2%;
+                     summed 0.08% + 0.88% = 0.96% against 3%
+electromigration     16.5% (``channel8``) and 91.3% (``raindrop8``, VDD on
+                     Metal1) of the limit
+signal layers        no signal wire above Metal5 at either level
+==================== ============================================================
+
+The electromigration figure of the top is run 46's, with less margin than
+run 43's 51.5%, since fewer VDD straps reach the ring (class 5).
+
+``make derivative-handoff`` built both levels' views (GDS, LEF, netlists,
+Liberty and SPEF of each corner, SDC of each mode) and the bonding list, and
+``make derivative-paths`` wrote ``runs/derivative-paths.txt`` unchanged from
+run 35's, the committed excerpt. ``make derivative`` ended with status 0. Not run: ``signoff run
+--release`` on ``raindrop8``, which would fail on the open ``routing`` row.

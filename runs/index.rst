@@ -52,6 +52,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 41  0ae1bcf  raindrop8  ir (--only)         --       --        --        --       --    run 35's routed chip with the straps joined to the ring: VDD 0.63%, VSS 0.82% (run 35: 2.60%, 1.01%)
 42  345f1c6  channel8   make derivative     +0.086   0.000     +0.078    0        0     clean clone: channel8 SIGNOFF PASS 27 with run 37's figures; stopped in the top's route (class 4)
 43  e794763  raindrop8  sign-off FAIL       +0.034   0.000     +0.024    0        780   rebuilt from the route at f302eda with the joined grid: ir passes (VDD 0.63%), own checks pass (EM 51.5%); drc fails on the joins (class 5)
+44  f302eda  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 with every shared flow change: figures equal run 28's; 50 hand-off files listed in release-1.0.sha256, frozen 25 equal run 36's
+45  0436e52  derivative make derivative     +0.034   0.000     +0.024    0        0     clean clone, resumed once in it: channel8 PASS 27; raindrop8 OPEN on the tool row only, 28 pass, DRC and IR (0.88%) among them; own checks, hand-off
 46  0436e52  raindrop8  ir (--only)         --       --        --        --       --    run 43's routed chip with its joins replaced by the new ones (12 VDD, 26 VSS): VDD 0.88%, VSS 0.84%; EM 91.3% (own check)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
