@@ -554,5 +554,7 @@ run 43's 51.5%, since fewer VDD straps reach the ring (class 5).
 ``make derivative-handoff`` built both levels' views (GDS, LEF, netlists,
 Liberty and SPEF of each corner, SDC of each mode) and the bonding list, and
 ``make derivative-paths`` wrote ``runs/derivative-paths.txt`` unchanged from
-run 35's, the committed excerpt. ``make derivative`` ended with status 0. Not run: ``signoff run
---release`` on ``raindrop8``, which would fail on the open ``routing`` row.
+run 35's, the committed excerpt. ``make derivative`` ended with status 0. ``signoff run --release`` on
+``raindrop8`` (12 jobs, its own output folder) was started on run 45's
+layout after it; its ``routing`` check failed on ``top_layer`` as above, and
+the run had not ended at this record.
