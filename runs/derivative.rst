@@ -554,7 +554,8 @@ run 43's 51.5%, since fewer VDD straps reach the ring (class 5).
 ``make derivative-handoff`` built both levels' views (GDS, LEF, netlists,
 Liberty and SPEF of each corner, SDC of each mode) and the bonding list, and
 ``make derivative-paths`` wrote ``runs/derivative-paths.txt`` unchanged from
-run 35's, the committed excerpt. ``make derivative`` ended with status 0. ``signoff run --release`` on
-``raindrop8`` (12 jobs, its own output folder) was started on run 45's
-layout after it; its ``routing`` check failed on ``top_layer`` as above, and
-the run had not ended at this record.
+run 35's, the committed excerpt. ``make derivative`` ended with status 0. Run 47, ``signoff run --release``
+on ``raindrop8`` (12 jobs, its own output folder) on run 45's layout, gave
+SIGNOFF FAIL: 29 checks pass, ``record`` among them, and ``routing`` fails
+on ``top_layer`` alone, since a release run allows no open item. Release
+1.0's chips fail their release runs on the same row.

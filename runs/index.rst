@@ -55,6 +55,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 44  f302eda  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 with every shared flow change: figures equal run 28's; 50 hand-off files listed in release-1.0.sha256, frozen 25 equal run 36's
 45  0436e52  derivative make derivative     +0.034   0.000     +0.024    0        0     clean clone, resumed once in it: channel8 PASS 27; raindrop8 OPEN on the tool row only, 28 pass, DRC and IR (0.88%) among them; own checks, hand-off
 46  0436e52  raindrop8  ir (--only)         --       --        --        --       --    run 43's routed chip with its joins replaced by the new ones (12 VDD, 26 VSS): VDD 0.88%, VSS 0.84%; EM 91.3% (own check)
+47  0436e52  raindrop8  release FAIL        +0.034   0.000     +0.024    0        0     --release on run 45's layout; 29 checks pass, record among them; routing fails on the tool row alone
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:

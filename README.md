@@ -138,7 +138,7 @@ which changes what `make derivative` builds.
 | configuration | run 45 | `signoff run --release` |
 |---|---|---|
 | `channel8` | SIGNOFF PASS, 27 checks (lock not applicable) | SIGNOFF PASS, 29 checks (run 39, on run 30's layout, which runs 42 and 45 rebuilt with the same figures) |
-| `raindrop8` | SIGNOFF OPEN: 28 checks pass, `routing` open (tool row); lock not applicable | started on run 45's layout, not ended at this commit; its `routing` check fails on the open row, as release 1.0's chips do |
+| `raindrop8` | SIGNOFF OPEN: 28 checks pass, `routing` open (tool row); lock not applicable | SIGNOFF FAIL: 29 checks pass (record among them), `routing` fails on the tool row, as release 1.0's chips do (run 47, on run 45's layout) |
 
 | item | state | run |
 |---|---|---|
@@ -158,9 +158,8 @@ Open:
 * `raindrop8:routing` is release 1.0's tool row: sign-off counts the 28
   signal ports on the kit's bond pads as nets above Metal5, and own check
   `make signal-layers` stands in (no signal wire above Metal5).
-* `signoff run --release` on `raindrop8` was started on run 45's layout and
-  had not ended at this commit; its `routing` check had already failed on
-  that row, as release 1.0's chips do under `--release`.
+* `signoff run --release` on `raindrop8` (run 47, on run 45's layout) fails
+  on that row alone, with 29 checks passing, as release 1.0's chips do.
 * The top's EM margin: 91.3% of the limit on VDD Metal1, since fewer VDD
   straps reach the ring once the joins keep clear of the pads' connections.
   The joins left out near a pad connection (14 VDD, 16 VSS) could be kept by
