@@ -95,6 +95,7 @@ spare:
 	wait $$channel_signoff || status=1; \
 	$(SIGNOFF) run signoff/raindrop8_spare.toml -j 8 --record --out build/signoff/raindrop8_spare || status=1; \
 	$(MAKE) spare-own-checks || status=1; \
+	$(MAKE) spare-gates || status=1; \
 	$(MAKE) spare-handoff || status=1; \
 	$(MAKE) spare-paths || status=1; \
 	$(MAKE) spare-compare || status=1; \
@@ -214,6 +215,7 @@ metal:
 	@status=0; \
 	$(SIGNOFF) run signoff/raindrop8_metal.toml -j 8 --record --out build/signoff/raindrop8_metal || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) metal-gates || status=1; \
 	$(MAKE) metal-handoff || status=1; \
 	$(MAKE) metal-paths || status=1; \
 	exit $$status
@@ -250,6 +252,34 @@ metal-bench: metal-sources
 
 metal-mutants: metal-sources
 	$(SIGNOFF) run signoff/raindrop8_metal.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/metal-mutants
+
+# gate-level benches of each chip from random starts in which a reset held low from time 0 acts
+# (tests/gates/run.sh), on the synthesized and the final netlist: the own check that stands in for
+# the revision's gatesim row in signoff/pending, run on the base too. gates-test shows it failing on
+# a netlist whose channel 4 has its reset pin tied high
+.PHONY: spare-gates metal-gates gates-test
+GATES_THREADS ?= 4
+
+# $(call gates,design,netlist,work)
+define gates
+	GATES_DESIGN=$(1) GATES_NETLIST=$(2) GATES_WORK=$(3) GATES_THREADS=$(GATES_THREADS) bash tests/gates/run.sh
+endef
+
+spare-gates:
+	@status=0; \
+	$(call gates,designs/raindrop8_spare.json,$(SPARE_RAINDROP_DIR)/synth.v,build/gates/spare_synth) || status=1; \
+	$(call gates,designs/raindrop8_spare.json,$(SPARE_RAINDROP_DIR)/final.odb,build/gates/spare_final) || status=1; \
+	exit $$status
+
+metal-gates:
+	@status=0; \
+	$(call gates,designs/raindrop8_metal.json,$(METAL_DIR)/synth.v,build/gates/metal_synth) || status=1; \
+	$(call gates,designs/raindrop8_metal.json,$(METAL_DIR)/final.odb,build/gates/metal_final) || status=1; \
+	exit $$status
+
+gates-test:
+	GATES_DESIGN=designs/raindrop8_metal.json GATES_NETLIST=$(METAL_DIR)/synth.v GATES_THREADS=$(GATES_THREADS) \
+		bash tests/gates/bad.sh
 
 # the mask list fails on a layout whose base layers differ
 masks-test:

@@ -249,9 +249,49 @@ each channel matches the model. So the sensitivity is the base's, not the
 revision's: some state that the second arm reads is set neither by reset
 nor by arming, and its starting value reaches the dump words, where the
 model and the RTL bench (which starts from zeros) assume it cleared. The
-register was not found in this session; releases 1.0 and 1.1 were not
-probed with more seeds. It is a listed weakness of the channel, and the
+register was not found in that session; releases 1.0 and 1.1 were not
+probed with more seeds. It was listed as a weakness of the channel, and the
 revision's failing run stays in as a listed miss.
+
+The cause, found in the next session: no register is left out of reset.
+Every flip-flop of the channel has an asynchronous reset, and the dump words,
+the epoch count and the channel's configuration registers (``B2_*`` among
+them) are clocked through clock gates that stay shut while the channel is in
+reset. Sign-off's ``gatesim`` runs the hardened channels from their RTL.
+Verilator starts two-state, with random values: a net that starts low gives
+no falling edge, so a reset held low from time 0 never acts on a flip-flop
+that gets no clock edge during reset. Sign-off's models of the netlist's own
+flip-flops have a power-on event for this; the channel's RTL has none. Each
+channel's reset is the top's ``core_por_n & ~chan_hold[n]``, and where the
+random start sets ``chan_hold[n]``, that channel's reset is low from time 0
+and never falls: a probe (a scratch copy of the bench that prints channel
+4's reset and epoch count, built by the revision's ``gatesim`` command line
+for the synthesized netlist) showed channel 4's ``EPOCH_COUNT`` at its random
+start of 24,190 at 4 ns, never cleared, and 24,242 at the end, the model's 52
+epochs later; channel 3 started from 0. The same probe built with
+Verilator's ``--x-initial-edge``, which triggers edges on the initial values
+as a four-state start from X does, cleared channel 4 at 4 ns and gave BENCH
+PASS on the same seed. Silicon holds such a flip-flop by the reset's level,
+so this is a fault of the simulation, not of the channel; it depends on the
+random start alone, which is why it moved from seed to seed and channel to
+channel, and it can strike release 1.0's and 1.1's chips in the same way
+(not probed: their sign-off runs passed on seeds 1 to 3 and all ones).
+
+So ``raindrop8_metal:gatesim:synth/test=workload`` is a ``tool:`` row in
+``signoff/pending``, and an own check stands in: ``tests/gates/run.sh``
+(``make spare-gates``, ``make metal-gates``) builds the chip's synthesized
+or final netlist with the channels' RTL, cell models from the typical
+Liberty and the design's bench, with ``--x-initial-edge``, and runs every
+bench run from seeds 1 to 3 and all ones, and the workload from seeds 4 to 24
+as well (65 runs a netlist). ``make gates-test`` shows it failing on the
+revision's synthesized netlist with channel 4's reset pin tied high: 17 of its
+25 workload runs (seeds 1 to 24 and all ones) failed, and the check with
+them; the other eight passed from random starts that were not traced
+further.
+
+``make metal-gates`` on run 52's netlists passed 65 of 65 runs on the
+synthesized netlist (``seed1`` of the workload among them, the run that
+sign-off fails) and 65 of 65 on the final netlist.
 
 Class 7: the revision's hand-off remade the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

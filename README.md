@@ -245,17 +245,20 @@ Open:
 * `raindrop8_spare:routing` and `raindrop8_metal:routing` are release 1.0's
   tool row: sign-off counts the 28 signal ports on the kit's bond pads as
   nets above Metal5, and own check `make signal-layers` stands in.
-* `gatesim` on the revision's resynthesized netlist: `test=workload` with
-  `seed1` fails in channel 4 (dump words, NCO registers and
-  `EPOCH_COUNT` differ from the model, sample rate 83.3%), while its seeds 2
-  and 3 and `ones`, the revision's layout netlist with all four, the RTL
-  bench and the base's synthesized netlist pass, and sign-off's `rtl` and
-  `equiv` checks pass. A probe with seeds 1 to 24 on the base's own
-  gate-level benches failed on seed 23 (synthesized) and seeds 9, 21 and 23
-  (layout), each from a channel's second arm: some state that re-arming a
-  channel reads is set by neither reset nor arming. The register is not
-  found; it is a listed weakness of the channel (`runs/spare.rst`, class 6),
-  not of the revision.
+* `raindrop8_metal:gatesim:synth/test=workload` is a tool row: sign-off's
+  `gatesim` runs the hardened channels from their RTL without the power-on
+  event that it gives the netlist's own flip-flops, so in Verilator's
+  two-state start a channel reset that is low from time 0 never falls and
+  the channel's flip-flops on gated clocks keep their random start (seed1:
+  channel 4's `EPOCH_COUNT` started at 24,190 and read 24,242 after the
+  model's 52 epochs). Silicon clears them by the reset's level, so this is
+  no fault of the channel (`runs/spare.rst`, class 6). Own check
+  `make metal-gates` stands in: the same runs from random starts built with
+  `--x-initial-edge`, 65 of 65 passing on each of the revision's netlists;
+  `make spare-gates` runs it on the base's, and `make gates-test` shows it
+  failing on a netlist with a channel's reset pin tied high. Releases 1.0
+  and 1.1 can meet the same fault of the simulation on other seeds (not
+  probed).
 * `signoff run --release` fails on both chips (runs 54 and 55), on the
   routing tool row (and the revision also on class 6), since a release run
   allows no open item; `channel8_spare`'s passes (run 53).
