@@ -262,9 +262,9 @@ Verilator starts two-state, with random values: a net that starts low gives
 no falling edge, so a reset held low from time 0 never acts on a flip-flop
 that gets no clock edge during reset. Sign-off's models of the netlist's own
 flip-flops have a power-on event for this; the channel's RTL has none. Each
-channel's reset is the top's ``core_por_n & ~chan_hold[n]``, and where the
-random start sets ``chan_hold[n]``, that channel's reset is low from time 0
-and never falls: a probe (a scratch copy of the bench that prints channel
+channel's reset is the top's ``core_por_n & ~chan_hold[n]``, drawn from
+registers of random start, so some channel's reset can be low from time 0
+and then never falls (which register held it low was not traced): a probe (a scratch copy of the bench that prints channel
 4's reset and epoch count, built by the revision's ``gatesim`` command line
 for the synthesized netlist) showed channel 4's ``EPOCH_COUNT`` at its random
 start of 24,190 at 4 ns, never cleared, and 24,242 at the end, the model's 52
@@ -368,3 +368,39 @@ gave SIGNOFF FAIL with 30 checks passing, ``record`` among them, and
 passing, ``record`` among them, and ``gatesim`` (class 6) and ``routing``
 (the tool row) failing. A release run allows no open item, so neither chip
 can pass one while the tool row stands.
+
+Runs 56 to 58: class 6 found, the tool rows tried again
+-------------------------------------------------------
+
+The next session found its build folder intact, with runs 51 and 52's
+databases, and ran at b0cca4e:
+
+* Run 56: ``make signoff`` in a fresh clone with an empty build folder,
+  release 1.0's clean rebuild that run 48 did not finish, pinned to five
+  cores and then ten.
+* Run 57: ``make spare`` in the working checkout. Every stage of the base was
+  up to date, so it ran the sign-off of both levels again on run 51's
+  databases, then the own checks, the hand-off and the comparison with
+  ``runs/release-1.2-base.sha256``.
+* Run 58: ``signoff run signoff/raindrop8_metal.toml -j 5 --record`` on run
+  52's databases with the new ``gatesim`` row, then ``make metal-own-checks
+  metal-handoff metal-paths``; ``make metal-gates`` ran before it on the same
+  netlists. ``make metal`` was not run as a whole, since its first steps would
+  have run in the base's tree beside run 57.
+
+Both sign-off runs of the base gave run 51's verdicts and figures:
+``channel8_spare`` SIGNOFF PASS with 28 checks, ``raindrop8_spare`` SIGNOFF
+OPEN with 29 passing and ``routing`` open on the tool row alone, which
+signoff 1.6d still fails on the 28 signal ports on the bond pads (setup
++0.241 ns, hold +0.069 ns, IR 0.75%, power 143.8 mW). The own checks passed
+with run 51's figures (chains 1 x 1,806 and 4 x 4,708, flat timing +0.040 ns
+and +0.058 ns, smp_clk 1.148 to 1.336 ns with 0.188 ns of skew, utilization
+51.99%, EM 12.2% and 47.0%, no signal wire above Metal5), and ``HANDOFF
+PASS: 25 files equal their release 1.2's base checksums``. ``make
+spare-gates`` passed 69 of 69 runs on each of the base's netlists.
+
+Run 58 gave SIGNOFF OPEN for ``raindrop8_metal``: 29 checks pass, ``frozen``
+with ``base_layers`` and ``goals`` (20 nets rerouted) among them, and only
+the two tool rows are open, ``gatesim`` on ``synth/test=workload`` (``seed1``,
+class 6) and ``routing`` on the bond-pad ports (setup +0.241 ns, hold
++0.070 ns, IR 0.75%, power 143.8 mW, run 52's figures).

@@ -214,13 +214,15 @@ only the revision's scripts and the records). The revision comes from run
 52 (`make metal` after the base's freeze) in its second pass at 129b05e,
 whose routing stage holds the other nets' patches too; its first pass at
 ce7a14f failed on two Metal2 spacing faults at patches that the router had
-not seen (class 5).
+not seen (class 5). Runs 57 and 58, at b0cca4e with those databases kept,
+signed both chips off again (the tool rows tried again with signoff 1.6d)
+and gave the same figures; the figures below are runs 51 and 52's.
 
 | configuration | sign-off | `signoff run --release` |
 |---|---|---|
-| `channel8_spare` | SIGNOFF PASS, 28 checks (run 51) | SIGNOFF PASS, 29 checks, `record` among them (run 53, on run 51's layout) |
-| `raindrop8_spare` | SIGNOFF OPEN: 29 checks pass; `routing` open on release 1.0's tool row alone (run 51) | SIGNOFF FAIL: 30 checks pass, `record` among them; `routing` fails on the tool row alone, as run 47 did on release 1.1's chip (run 54) |
-| `raindrop8_metal` | SIGNOFF FAIL: 29 checks pass (`frozen` with `base_layers`, `goals`, DRC, LVS, antenna, IR, mutants, coverage among them); `gatesim` fails on one seed of the resynthesized netlist (class 6); `routing` open on release 1.0's tool row alone (run 52) | SIGNOFF FAIL: 30 checks pass, `record` among them; `gatesim` (class 6) and the tool row fail (run 55) |
+| `channel8_spare` | SIGNOFF PASS, 28 checks (runs 51 and 57) | SIGNOFF PASS, 29 checks, `record` among them (run 53, on run 51's layout) |
+| `raindrop8_spare` | SIGNOFF OPEN: 29 checks pass; `routing` open on release 1.0's tool row alone (runs 51 and 57) | SIGNOFF FAIL: 30 checks pass, `record` among them; `routing` fails on the tool row alone, as run 47 did on release 1.1's chip (run 54) |
+| `raindrop8_metal` | SIGNOFF OPEN: 29 checks pass (`frozen` with `base_layers`, `goals`, DRC, LVS, antenna, IR, mutants, coverage among them); open on two tool rows: `gatesim` on one seed of the resynthesized netlist (class 6, own check `make metal-gates` standing in) and `routing` on release 1.0's row (run 58 on run 52's layout; run 52 itself gave FAIL before the `gatesim` row was written) | SIGNOFF FAIL: 30 checks pass, `record` among them; `gatesim` (class 6) and the tool row fail (run 55) |
 
 | target | specification | base, run 51 | revision, run 52 | state |
 |---|---|---|---|---|
@@ -238,6 +240,7 @@ not seen (class 5).
 | cells and nets changed | metal only | -- | 0 cells added, removed, moved or resized; 20 nets rerouted (goal 20); `frozen` passes with `base_layers` | met |
 | masks changed | metal and via only | -- | Metal1 to Metal5, Via1 to Via4 (`make metal-masks`, `build/handoff/metal/masks.csv`) | met |
 | power, workload | none set | 143.8 mW (typical) | 143.8 mW | measured |
+| own gate-level runs with initial edges | stand in for the `gatesim` tool row | 69 of 69 runs on each netlist (`make spare-gates`, run 57) | 65 of 65 on each netlist (`make metal-gates`, run 58) | met |
 | hand-off | views, bonding lists, checksums | 25 files listed in `runs/release-1.2-base.sha256`; the comparison fails on a changed SDC | -- | base done |
 
 Open:
@@ -333,6 +336,8 @@ byte. `runs/index.rst` lists every run.
     make metal         # its metal-only revision on the base's final database, sign-off, hand-off, mask list
     make metal-bench   # the revision's bench (CI); make metal-mutants adds coverage and mutants
     make masks-test    # the mask list's own test (CI)
+    make spare-gates metal-gates   # both chips' netlists through every bench run from random starts, initial edges on
+    make gates-test    # that check failing on a netlist with a channel's reset pin tied high
     make spare-pictures metal-picture   # the release 1.2 pictures in runs/ (ImageMagick)
 
 `build/` holds every generated file and is not committed. Each flow stage is
