@@ -404,3 +404,7 @@ with ``base_layers`` and ``goals`` (20 nets rerouted) among them, and only
 the two tool rows are open, ``gatesim`` on ``synth/test=workload`` (``seed1``,
 class 6) and ``routing`` on the bond-pad ports (setup +0.241 ns, hold
 +0.070 ns, IR 0.75%, power 143.8 mW, run 52's figures).
+Its own checks passed with the base's figures (flat timing +0.040 ns setup
+and +0.058 ns hold, no signal wire above Metal5), the hand-off was built
+again, and the mask list again names Metal1 to Metal5 and Via1 to Via4 alone
+(``MASKS PASS: only metal and via masks differ``, 57 layers compared).
