@@ -274,8 +274,15 @@ as a four-state start from X does, cleared channel 4 at 4 ns and gave BENCH
 PASS on the same seed. Silicon holds such a flip-flop by the reset's level,
 so this is a fault of the simulation, not of the channel; it depends on the
 random start alone, which is why it moved from seed to seed and channel to
-channel, and it can strike release 1.0's and 1.1's chips in the same way
-(not probed: their sign-off runs passed on seeds 1 to 3 and all ones).
+channel. It strikes release 1.0's and 1.1's chips in the same way: a probe
+ran their sign-off-built gate-level benches (runs 56 and 50) on the workload
+with seeds 4 to 24; release 1.1's synthesized netlist failed on seed 23
+(channels 2 and 4) and its final netlist on none, release 1.0's synthesized
+netlist on seed 23 (channels 2 and 4) and its final netlist on seeds 19 and
+20 (channels 1, 2 and 5), each at dump word 2 of the second arm. Their
+sign-off draws (seeds 1 to 3 and all ones) pass. The own check below, run
+with seed 23 alone on release 1.1's and on release 1.0's synthesized
+netlist, passed on both.
 
 So ``raindrop8_metal:gatesim:synth/test=workload`` is a ``tool:`` row in
 ``signoff/pending``, and an own check stands in: ``tests/gates/run.sh``

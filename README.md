@@ -260,8 +260,10 @@ Open:
   `--x-initial-edge`, 65 of 65 passing on each of the revision's netlists;
   `make spare-gates` runs it on the base's, and `make gates-test` shows it
   failing on a netlist with a channel's reset pin tied high. Releases 1.0
-  and 1.1 can meet the same fault of the simulation on other seeds (not
-  probed).
+  and 1.1 meet the same fault of the simulation on other seeds (a probe
+  with seeds 4 to 24: seed 23 of both synthesized netlists, seeds 19 and
+  20 of release 1.0's final one), not on sign-off's draws; the own check
+  passes seed 23 on both.
 * `signoff run --release` fails on both chips (runs 54 and 55), on the
   routing tool row (and the revision also on class 6), since a release run
   allows no open item; `channel8_spare`'s passes (run 53).
