@@ -66,6 +66,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 53  ce7a14f  channel8_s release PASS        +0.040   0.000     +0.070    0        0     signoff run --release -j 3 on run 51's channel8_spare: 29 checks pass, record among them
 54  519d825  spare base release FAIL        +0.241   0.000     +0.069    0        0     signoff run --release -j 6 on run 51's raindrop8_spare: 30 pass, record among them; routing fails on the tool row alone
 55  0a23f4c  spare rev. release FAIL        +0.241   0.000     +0.070    0        0     signoff run --release -j 8 on run 52's raindrop8_metal: 30 pass, record among them; gatesim (class 6) and the tool row fail
+56  b0cca4e  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 in a fresh clone: channel PASS 27, raindrop OPEN on the tool row (28 pass), channel_eco PASS 29, raindrop_eco OPEN (29 pass); own checks; HANDOFF PASS, 50 files equal release-1.0.sha256
 57  b0cca4e  spare base make spare, kept    +0.241   0.000     +0.069    0        0     run 51's databases signed off again: channel8_spare PASS 28, raindrop8_spare OPEN on the tool row (29 pass); own checks; HANDOFF PASS 25; make spare-gates 69 of 69 on each netlist (3fe1263)
 58  3fe1263  spare rev. signoff run         +0.241   0.000     +0.070    0        0     run 52's raindrop8_metal signed off again with the gatesim tool row (class 6): SIGNOFF OPEN, 29 pass, gatesim and routing on tool rows; make metal-gates 65 of 65 on each netlist
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================

@@ -361,7 +361,8 @@ Run 48 (``make signoff`` at 3700f30 in a fresh clone) ran on three cores
 shared with the other runs. Its channel signed off (SIGNOFF PASS, 27 checks)
 and its top's global route ended at -0.107 ns (TNS -1.187 ns), release
 1.0's figures, but the chip's sign-off, the revision and the checksum
-comparison had not run when this record was written.
+comparison had not run when that session ended. Run 56 repeated it to the
+end (below).
 
 Release runs
 ------------
@@ -415,3 +416,12 @@ Its own checks passed with the base's figures (flat timing +0.040 ns setup
 and +0.058 ns hold, no signal wire above Metal5), the hand-off was built
 again, and the mask list again names Metal1 to Metal5 and Via1 to Via4 alone
 (``MASKS PASS: only metal and via masks differ``, 57 layers compared).
+
+Run 56 ended with status 0 and gave run 28's figures: ``channel`` SIGNOFF
+PASS (27 checks, setup +0.445 ns, hold +0.070 ns), ``raindrop`` SIGNOFF OPEN
+on the tool row alone (28 pass, setup +0.048 ns, hold +0.054 ns),
+``channel_eco`` SIGNOFF PASS (29 checks, setup +0.057 ns, hold +0.068 ns),
+``raindrop_eco`` SIGNOFF OPEN on the tool row alone (29 pass), the own
+checks of both chips passing, and ``HANDOFF PASS: 50 files equal their
+release 1.0 checksums``. With run 50 for release 1.1, both earlier releases
+rebuild unchanged from this release's commits.
