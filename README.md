@@ -211,7 +211,7 @@ engine SRAMs in green). `runs/channel8_spare_routed.png` is the routed
 channel and `runs/raindrop8_metal_changed.png` the revision's 20 changed
 nets with every other signal wire left out.
 
-**Release 1.2 is not signed off.** The base comes from run 51: `make spare`
+**Release 1.2 is not signed off:** `channel8_spare` is SIGNOFF PASS, and both chips are SIGNOFF OPEN on tool rows alone, each with the own check that stands in (below). The base comes from run 51: `make spare`
 at 3700f30 in this checkout with an empty build folder (later commits change
 only the revision's scripts and the records). The revision comes from run
 52 (`make metal` after the base's freeze) in its second pass at 129b05e,
