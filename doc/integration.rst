@@ -288,8 +288,8 @@ j = 2n and 2n+1), the host proceeds in this order:
 
 **Each second.** ``IRQ_STATUS.SECOND`` marks the end of an observable pass.
 The host then reads each channel's residual (observable word 6n+2) and
-writes the modeled range for the next second into ``MODEL_LO`` and
-``MODEL_HI``. Both halves must be written well away from the second mark,
+writes the modeled range for the next second, modulo 2^48 tu, into
+``MODEL_LO`` and ``MODEL_HI``. Both halves must be written well away from the second mark,
 because the value latched at that mark's epoch is the one used.
 
 **Each track.** ``IRQ_STATUS.TRACK`` marks a track's last pass. The fit

@@ -195,8 +195,8 @@ offset   name               type reset    fields
 0x112    ``B2_SET_SEC``     RW   0        ``[4:0]`` secondary code index loaded with B2_SET_CHIP
 0x114    ``B1_NCO``         --   --       tracking engine only: 64-bit pair {code, carrier}; host writes are dropped
 0x115    ``B2_NCO``         --   --       tracking engine only, as ``B1_NCO``
-0x11E    ``MODEL_LO``       RW   0        modeled range in tu, ``[31:0]``
-0x11F    ``MODEL_HI``       RW   0        modeled range in tu, ``[47:32]`` in ``[15:0]``
+0x11E    ``MODEL_LO``       RW   0        modeled range in tu modulo 2^48, ``[31:0]``
+0x11F    ``MODEL_HI``       RW   0        modeled range in tu modulo 2^48, ``[47:32]`` in ``[15:0]``
 0x120    ``EPOCH_COUNT``    RO   0        ``[15:0]`` epoch marks seen since the channel left reset
 0x140+2k ``DUMP_LO[k]``     RO   0        dump word k ``[31:0]``; loads the dump shadow
 0x141+2k ``DUMP_HI[k]``     RO   0        dump shadow: ``[47:32]`` of the last ``DUMP_LO`` read, in ``[15:0]``
@@ -439,16 +439,35 @@ rising edge of each clock after ``rst_n`` rises. The SPI domain is reset by
 ``rst_n`` alone. ``spi_cs_n`` high clears only the SPI bit counter and shift
 register.
 
-``SMP_RESET`` and ``CORE_RESET`` each reset one side of the FIFO and of
-every toggle crossing with the other side. A request is passed to the other
-side through a synchronizer; each side stops on seeing it, and pointers,
-toggles and counts are cleared only after both sides have acknowledged.
-Neither side sees a stale pointer or a phantom toggle edge, the FIFO records
-no overflow or underflow from the reset, and no word written before the
-reset reaches a correlator after it. The handshake takes at most 12
-``core_clk`` cycles, far less than the time between two SPI frames, so any
-two frames give a long enough reset. After the reset ends the FIFO starts
-again at half depth and the timebase restarts with a second mark.
+``SMP_RESET`` and ``CORE_RESET`` each reset both sides of the FIFO and its
+pointer crossings. A request is passed to the other side through a
+synchronizer; each side stops on seeing it, and pointers and counts are
+cleared only after both sides have acknowledged. Neither side sees a stale
+pointer, the FIFO records no overflow or underflow from the reset, and no
+word written before the reset reaches a correlator after it. The handshake
+takes at most 12 ``core_clk`` cycles, far less than the time between two SPI
+frames, so any two frames give a long enough reset. After the reset ends the
+FIFO starts again at half depth. The crossings of ``TIMEBASE_LOAD`` and of
+the 1PPS tag are cleared by ``rst_n`` alone, so a ``TIMEBASE_LOAD`` written
+during either soft reset still acts from the next second mark.
+
+=================== ================================================================================
+soft reset          timebase, strobe and 1PPS windows
+=================== ================================================================================
+``SMP_RESET`` alone stopped; when the reset ends the timebase restarts with a second mark, using
+                    the settings as the registers hold them then. No tag is published while the
+                    sample domain is in reset, and ``PPS_TAG`` reads 0 until the first window
+                    after the restart closes.
+``CORE_RESET`` alone run on, with the loaded settings. Windows close and their tags reach
+                    ``PPS_TAG`` and ``IRQ_STATUS`` as usual. The core takes words from the FIFO's
+                    restart, in mid-epoch, and the channels and engines start from the next epoch
+                    and second marks.
+both                the sample domain leaves reset when ``SMP_RESET`` is cleared, also while
+                    ``CORE_RESET`` stays 1, and restarts with a second mark within the handshake
+                    time (``STATUS`` then reads 0x2). The FIFO write side stays in reset until
+                    ``CORE_RESET`` is cleared. When both are cleared in one frame, the core sees
+                    the restart's second mark.
+=================== ================================================================================
 
 While ``CORE_RESET`` is 1, or the core domain has not left reset, the host
 interface refuses every access marked RO* or WO* above, every access to a

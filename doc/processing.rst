@@ -245,7 +245,11 @@ For channel n:
    at t = 0, S := code; otherwise P = S + dL and
    S := P + ((code - P) >>> k) with k = min(floor(log2(t + 1)), K).
 5. Residual: tag = MUL(the tag offset if valid else 0, WORD_TU, 0);
-   r = sat32(S - word8 - tag). Word 6n+2 := {t, tag valid, r}.
+   r = sat32(wrap48(S - word8 - tag)), where wrap48(x) is the low 48 bits
+   of x taken as a signed value. The host therefore writes ``MODEL`` as the
+   modeled range modulo 2^48 tu, and r is exact whenever the modeled range
+   plus the tag lies within 2^31 tu of S modulo 2^48. Word 6n+2 := {t, tag
+   valid, r}.
 6. Fit sums, with u = 2t - (M - 1) and q = 3u^2 - (M^2 - 1):
    at t = 0 the sums start from 0; S0 += r, S1 += MUL(r, u, 0),
    S2 += MUL(r, q, 0), in words 6n+3 to 6n+5.

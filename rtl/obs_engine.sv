@@ -671,11 +671,12 @@ module obs_engine #(
     assign alu_total = {alu_augend, 1'b1} + {alu_addend, alu_carry};
     assign alu_sum = alu_total[64:1];
 
+    // the range is modelled modulo 2^48 tu, so the difference is taken as a signed 48-bit value
     always_comb begin
-        if (carrier[63:31] == {33{carrier[63]}}) begin
+        if (carrier[47:31] == {17{carrier[47]}}) begin
             residual = carrier[31:0];
         end else begin
-            residual = carrier[63] ? 32'h8000_0000 : 32'h7fff_ffff;
+            residual = carrier[47] ? 32'h8000_0000 : 32'h7fff_ffff;
         end
     end
 

@@ -23,6 +23,7 @@ module raindrop_core #(
   logic [NUM_CHANNELS-1:0]   chan_rst_n;
   logic                      core_crossing_rst_n;
   logic                      core_crossing_stop;
+  logic                      smp_chip_rst_n;
   logic                      smp_rst_n;
   logic                      smp_crossing_rst_n;
   logic                      core_in_reset;
@@ -177,6 +178,7 @@ module raindrop_core #(
     .chan_rst_n          (chan_rst_n),
     .core_crossing_rst_n (core_crossing_rst_n),
     .core_crossing_stop  (core_crossing_stop),
+    .smp_chip_rst_n      (smp_chip_rst_n),
     .smp_rst_n           (smp_rst_n),
     .smp_crossing_rst_n  (smp_crossing_rst_n),
     .core_in_reset       (core_in_reset),
@@ -186,12 +188,10 @@ module raindrop_core #(
   // sample path
   smp_frontend u_smp_frontend (
     .smp_clk             (smp_clk),
+    .smp_chip_rst_n      (smp_chip_rst_n),
     .smp_rst_n           (smp_rst_n),
-    .smp_crossing_rst_n  (smp_crossing_rst_n),
     .core_clk            (core_clk),
     .host_rst_n          (host_rst_n),
-    .core_crossing_rst_n (core_crossing_rst_n),
-    .core_crossing_stop  (core_crossing_stop),
     .smp_in_reset        (smp_in_reset),
     .smp_data            (smp_data),
     .pps_in              (pps_in),

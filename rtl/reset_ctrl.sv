@@ -14,6 +14,7 @@ module reset_ctrl #(
   output logic [NUM_CHANNELS-1:0] chan_rst_n,
   output logic                    core_crossing_rst_n,
   output logic                    core_crossing_stop,
+  output logic                    smp_chip_rst_n,
   output logic                    smp_rst_n,
   output logic                    smp_crossing_rst_n,
   output logic                    core_in_reset,
@@ -26,6 +27,8 @@ module reset_ctrl #(
   logic [NUM_CHANNELS-1:0] chan_hold;
   logic                    crossing_request;
   logic                    crossing_acknowledge;
+  logic                    core_reset_alone;
+  logic                    smp_core_reset_alone;
   logic                    smp_crossing_request;
   logic                    smp_reset_seen;
   logic                    smp_hold;
@@ -55,6 +58,7 @@ module reset_ctrl #(
   );
 
   assign host_rst_n = core_por_n;
+  assign smp_chip_rst_n = smp_por_n;
 
   // core and channel soft resets
 
@@ -84,6 +88,16 @@ module reset_ctrl #(
     end
   end
 
+  // a request held up by the core reset alone must not keep the sample domain in reset;
+  // one registered bit tells the sample side, so a write of both bits never shows it a false state
+  always_ff @(posedge core_clk or negedge core_por_n) begin
+    if (!core_por_n) begin
+      core_reset_alone <= 1'b0;
+    end else begin
+      core_reset_alone <= ctrl_core_reset & ~ctrl_smp_reset;
+    end
+  end
+
   sync_2ff #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -102,23 +116,24 @@ module reset_ctrl #(
   // crossing handshake and soft reset, sample side
 
   sync_2ff #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_request_sync (
     .clk   (smp_clk),
     .rst_n (smp_por_n),
-    .d     ({crossing_request, ctrl_smp_reset}),
-    .q     ({smp_crossing_request, smp_reset_seen})
+    .d     ({crossing_request, ctrl_smp_reset, core_reset_alone}),
+    .q     ({smp_crossing_request, smp_reset_seen, smp_core_reset_alone})
   );
 
   assign smp_crossing_rst_n = smp_por_n & (~smp_crossing_request | test_mode);
 
   // the sample domain leaves its soft reset one edge after the write side of the crossings,
-  // so its first word, which carries both marks, is written
+  // so its first word, which carries both marks, is written; while the core reset alone holds
+  // the crossings, it leaves at once and the write side follows when the core reset ends
   always_ff @(posedge smp_clk or negedge smp_por_n) begin
     if (!smp_por_n) begin
       smp_hold <= 1'b0;
     end else begin
-      smp_hold <= smp_reset_seen | (smp_hold & smp_crossing_request);
+      smp_hold <= smp_reset_seen | (smp_hold & smp_crossing_request & ~smp_core_reset_alone);
     end
   end
 

@@ -1,11 +1,9 @@
 module smp_frontend (
   input  logic        smp_clk,
+  input  logic        smp_chip_rst_n,
   input  logic        smp_rst_n,
-  input  logic        smp_crossing_rst_n,
   input  logic        core_clk,
   input  logic        host_rst_n,
-  input  logic        core_crossing_rst_n,
-  input  logic        core_crossing_stop,
   input  logic        smp_in_reset,
   input  logic [7:0]  smp_data,
   input  logic        pps_in,
@@ -29,7 +27,6 @@ module smp_frontend (
   logic        load_toggle;
   logic        load_toggle_seen;
   logic        load_toggle_last;
-  logic        reload;
   logic        load;
   logic        pending_valid;
   logic [19:0] pending_words;
@@ -74,9 +71,11 @@ module smp_frontend (
   logic        tag_arrived;
 
   // timebase load toggle, core side
+  // both crossings of this unit are cleared by the chip reset alone, so that neither soft reset
+  // loses a load or a tag
 
-  always_ff @(posedge core_clk or negedge core_crossing_rst_n) begin
-    if (!core_crossing_rst_n) begin
+  always_ff @(posedge core_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       load_toggle <= 1'b0;
     end else if (timebase_load) begin
       load_toggle <= ~load_toggle;
@@ -85,28 +84,26 @@ module smp_frontend (
 
   // timebase settings, sample side
   // the register file holds the settings static while a load is in flight, so they are copied
-  // directly; a load lost while the crossings were cleared is replaced by a reload after the clear
+  // directly
 
   sync_2ff #(
     .WIDTH (1)
   ) u_load_sync (
     .clk   (smp_clk),
-    .rst_n (smp_crossing_rst_n),
+    .rst_n (smp_chip_rst_n),
     .d     (load_toggle),
     .q     (load_toggle_seen)
   );
 
-  always_ff @(posedge smp_clk or negedge smp_crossing_rst_n) begin
-    if (!smp_crossing_rst_n) begin
+  always_ff @(posedge smp_clk or negedge smp_chip_rst_n) begin
+    if (!smp_chip_rst_n) begin
       load_toggle_last <= 1'b0;
-      reload <= 1'b1;
     end else begin
       load_toggle_last <= load_toggle_seen;
-      reload <= 1'b0;
     end
   end
 
-  assign load = reload | (load_toggle_seen ^ load_toggle_last);
+  assign load = load_toggle_seen ^ load_toggle_last;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -259,8 +256,8 @@ module smp_frontend (
 
   // tag publish toggle, sample side
 
-  always_ff @(posedge smp_clk or negedge smp_crossing_rst_n) begin
-    if (!smp_crossing_rst_n) begin
+  always_ff @(posedge smp_clk or negedge smp_chip_rst_n) begin
+    if (!smp_chip_rst_n) begin
       held_valid <= 1'b0;
       held_double <= 1'b0;
       held_offset <= '0;
@@ -279,20 +276,21 @@ module smp_frontend (
     .WIDTH (1)
   ) u_tag_sync (
     .clk   (core_clk),
-    .rst_n (core_crossing_rst_n),
+    .rst_n (host_rst_n),
     .d     (tag_toggle),
     .q     (tag_toggle_seen)
   );
 
-  always_ff @(posedge core_clk or negedge core_crossing_rst_n) begin
-    if (!core_crossing_rst_n) begin
+  always_ff @(posedge core_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       tag_toggle_last <= 1'b0;
     end else begin
       tag_toggle_last <= tag_toggle_seen;
     end
   end
 
-  assign tag_arrived = (tag_toggle_seen ^ tag_toggle_last) & ~core_crossing_stop;
+  // nothing is published while the sample domain is in reset
+  assign tag_arrived = (tag_toggle_seen ^ tag_toggle_last) & ~smp_in_reset;
 
   always_ff @(posedge core_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin

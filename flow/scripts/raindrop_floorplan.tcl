@@ -145,8 +145,9 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # pad ring
-# a pad's instance name gives its side and its place on that side, counted from the
-# south on the west and east sides and from the west on the north and south sides
+# a pad's instance name gives its side and its position in the pinout table, which counts
+# counter-clockwise: from the north on the west side, the west on the south side, the south on
+# the east side and the east on the north side. place_pads fills a row from its low end
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_ioSite -offset $io_offset
 foreach side {west east north south} {
     set order {}
@@ -155,8 +156,9 @@ foreach side {west east north south} {
         regexp "^u_pad_${side}_(\\d+)_" $name -> index
         lappend order [list [scan $index %d] $name]
     }
+    set direction [expr {$side in {west north} ? "-decreasing" : "-increasing"}]
     set names {}
-    foreach pair [lsort -integer -index 0 $order] {
+    foreach pair [lsort -integer $direction -index 0 $order] {
         lappend names [lindex $pair 1]
     }
     place_pads -row IO_[string toupper $side] {*}$names
