@@ -17,7 +17,7 @@ $(DERIVATIVE_TREE)/sources.done: $(DERIVATIVE_TREE)/sources.stamp
 	rm -rf $(DERIVATIVE_TREE)/rtl $(DERIVATIVE_TREE)/tb
 	cp -r rtl tb $(DERIVATIVE_TREE)/
 	cd $(DERIVATIVE_TREE) && for patch in $(DERIVATIVE_PATCHES); do patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
-	cd $(DERIVATIVE_TREE) && for link in Makefile flow constraints designs design.json signoff tests derivative eco; do \
+	cd $(DERIVATIVE_TREE) && for link in Makefile flow constraints designs design.json signoff tests derivative eco doc; do \
 		ln -sfn $(CURDIR)/$$link $$link; done
 	mkdir -p $(DERIVATIVE_TREE)/build/channel $(DERIVATIVE_TREE)/build/raindrop $(DERIVATIVE_TREE)/build/signoff
 	touch $@

@@ -20,7 +20,7 @@ $(ECO_TREE)/sources.done: $(ECO_TREE)/sources.stamp
 	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/tb
 	cp -r rtl tb $(ECO_TREE)/
 	cd $(ECO_TREE) && for patch in $(ECO_PATCHES); do patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
-	cd $(ECO_TREE) && for link in Makefile flow constraints designs design.json signoff tests; do \
+	cd $(ECO_TREE) && for link in Makefile flow constraints designs design.json signoff tests doc; do \
 		ln -sfn $(CURDIR)/$$link $$link; done
 	mkdir -p $(ECO_TREE)/build/channel $(ECO_TREE)/build/raindrop $(ECO_TREE)/build/signoff
 	touch $@

@@ -129,7 +129,7 @@ $(RAINDROP_DIR)/final.odb: $(RAINDROP_DIR)/final.stamp
 	$(call shift_reports,final,SPEF=1)
 
 # bonding list
-$(RAINDROP_DIR)/bonding.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb flow/scripts/raindrop_bonding.tcl
+$(RAINDROP_DIR)/bonding.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb flow/scripts/raindrop_bonding.tcl doc/specification.rst
 	$(stamp)
 
 $(RAINDROP_DIR)/bonding.csv: $(RAINDROP_DIR)/bonding.stamp

@@ -7,7 +7,7 @@ SPARE_TREE := $(SPARE_DIR)/tree
 SPARE_PATCHES := $(DERIVATIVE_PATCHES)
 METAL_TREE := $(SPARE_DIR)/metal/tree
 METAL_PATCHES := $(SPARE_PATCHES) $(wildcard spare/irq_rtl.patch) $(wildcard spare/irq_tb.patch)
-SPARE_LINKS := Makefile flow constraints designs design.json signoff tests derivative eco spare
+SPARE_LINKS := Makefile flow constraints designs design.json signoff tests derivative eco spare doc
 
 # $(call patched_tree,tree,patches)
 define patched_tree
