@@ -198,7 +198,7 @@ reason = "read data, held until the frame ends and taken on the synchronized ans
 # soft resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_reset_ctrl.crossing_request", "*.ctrl_smp_reset", "*u_reset_ctrl.smp_running", "*u_reset_ctrl.smp_crossing_request"]
+from = ["*u_reset_ctrl.crossing_request", "*.ctrl_smp_reset", "*u_reset_ctrl.core_reset_alone", "*u_reset_ctrl.smp_running", "*u_reset_ctrl.smp_crossing_request"]
 reason = "soft reset requests and acknowledges between the core and sample domains"
 
 [[timing.clock]]
