@@ -15,7 +15,7 @@ include flow/spare.mk
 test:
 	bash tests/run_ci.sh
 
-ci: mutants revision-mutants derivative-bench metal-bench xprop masks-test ci-channel early floorplan-check
+ci: mutants revision-mutants derivative-bench metal-bench xprop masks-test ci-channel early floorplan-check bonding bonding-test
 
 bench:
 	$(SIGNOFF) run signoff/raindrop.toml --only lock,design,bench --out build/signoff/ci-bench

@@ -135,6 +135,11 @@ $(RAINDROP_DIR)/bonding.stamp: content-stamps $(RAINDROP_DIR)/1_floorplan.odb fl
 $(RAINDROP_DIR)/bonding.csv: $(RAINDROP_DIR)/bonding.stamp
 	$(call run_openroad,flow/scripts/raindrop_bonding.tcl,$(RAINDROP_DIR)/bonding.log)
 
+# the bonding script fails on a pinout table with two pins swapped
+.PHONY: bonding-test
+bonding-test: $(RAINDROP_DIR)/1_floorplan.odb
+	bash tests/bonding/bad.sh
+
 # layout pictures
 # the gui renders without a display only on the offscreen platform
 $(RAINDROP_DIR)/image_%.stamp: content-stamps $(RAINDROP_DIR)/%.odb flow/scripts/raindrop_image.tcl

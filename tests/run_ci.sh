@@ -25,14 +25,14 @@ run_step derivative-bench &
 derivative_job=$!
 run_step metal-bench &
 metal_job=$!
-for step in xprop masks-test ci-channel early floorplan-check; do
+for step in xprop masks-test ci-channel early floorplan-check bonding bonding-test; do
     run_step "$step"
 done
 wait $bench_job $revision_job $derivative_job $metal_job
 
 passed=0
 failed=0
-for step in mutants revision-mutants derivative-bench metal-bench xprop masks-test ci-channel early floorplan-check; do
+for step in mutants revision-mutants derivative-bench metal-bench xprop masks-test ci-channel early floorplan-check bonding bonding-test; do
     read -r result seconds < "build/ci/$step.result"
     echo "$result $step ($seconds s)"
     if [ "$result" = pass ]; then

@@ -113,7 +113,7 @@ if {[llength $faults] > 0} {
     error "the bonding list disagrees with the pinout table in $spec_file: [llength $faults] faults"
 }
 
-set csv [open build/raindrop/bonding.csv w]
+set csv [open [expr {[info exists ::env(BONDING_CSV)] ? $::env(BONDING_CSV) : "build/raindrop/bonding.csv"}] w]
 puts $csv "pin,pad,signal,side,position,x_um,y_um"
 foreach row $rows {
     lassign $row pin name net side position x y
