@@ -84,23 +84,28 @@ Scan test:
 2. Raise ``rst_n``. Test mode stays 1, and every reset synchronizer and
    channel reset register is bypassed to ``rst_n``.
 3. Shift with ``scan_en`` high, pulsing ``core_clk``, ``smp_clk`` and
-   ``spi_sck`` in phase at 40 ns, about 2,400 pulses per load.
+   ``spi_sck`` in phase at 40 ns. A load takes as many pulses as the
+   longest chain holds flip-flops, as given in the section Scan of
+   :doc:`specification`.
 4. Lower ``scan_en`` for the capture pulses and raise it again to unload.
    A shifted reset value does not act, because test mode is held.
 5. To leave test mode, lower ``rst_n`` with ``scan_en`` low. Test mode
    latches 0, and the functional start-up above follows.
 
-Lowering ``rst_n`` during a test resets every flip-flop at once and reopens
-the latch.
+Lowering ``rst_n`` during a test resets every flip-flop that has a reset at
+once and reopens the latch.
 
 Bonding list
 ------------
 
 ``make bonding`` writes ``build/raindrop/bonding.csv`` from the pad ring of
-the layout. It lists the 56 package pins in order, each with its side,
-position, pad instance and signal or supply, following the order given in
-the section Pad ring of :doc:`specification`. The list is built for the
-frozen chip and again for the ECO, and both must be identical.
+the layout. It lists the 56 package pins in order, each with its package pin
+number, pad instance, signal or supply, side, position and the centre of its
+bond pad, following the order given in the section Pad ring of
+:doc:`specification`. The script reads the pinout table from that section
+and fails if a pin's signal differs from the table or if the bond pads do not
+follow the pin numbers counter-clockwise. The list is built for the frozen
+chip and again for the ECO, and both must be identical.
 
 Hand-off
 --------
@@ -282,7 +287,9 @@ j = 2n and 2n+1), the host proceeds in this order:
 5. Write the starting chips (``B1_SET_CHIP``, ``B2_SET_*``) and set
    ``B1_ARM`` and ``B2_ARM`` in the channel's ``CTRL``, with ``BOC_EN`` for
    Galileo E1. The arm is applied at the next epoch mark, and the ARM bits
-   then read 0.
+   then read 0. A mark that comes less than 10 cycles after the ``CTRL``
+   write reaches the channel's pins can leave the arm to the mark after it
+   (see :doc:`processing`, section Correlators, Arm timing).
 6. Set ``TRACK_EN`` bits 2n and 2n+1 after the ARM bits read 0, so that the
    first tracking pass uses sums of the armed replica.
 

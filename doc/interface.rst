@@ -76,9 +76,11 @@ frame bits   content
 Frame bit k is sampled at rising edge 63-k of the frame (edges counted from
 0). Read data bit 31 is driven after edge 31 and bit 0 after edge 62.
 ``spi_miso`` is 0 outside the read data field and while ``spi_cs_n`` is
-high. A frame that ends before its 64th edge is discarded; edges after the
-64th are ignored. ``spi_cs_n`` must stay high for at least 50 ns between
-frames.
+high. A frame that ends before its 64th edge is discarded, except that a
+read already taken at edge 15 is carried out and only its data is lost. A
+cut ``DUMP_LO`` read therefore still loads the dump shadow, and a cut read
+that is refused still sets ``REFUSED``. Edges after the 64th are ignored.
+``spi_cs_n`` must stay high for at least 50 ns between frames.
 
 A read is taken when the address is complete (edge 15) and its data is
 returned in the same frame. The turnaround field gives the core at least
@@ -161,7 +163,9 @@ address  name                type reset       fields
 0x003D   ``OBS_RDATA_HI``    RO   0
 ======== =================== ==== =========== ==============================================================
 
-RO* and WO* registers lie behind ``CORE_RESET`` (see Resets). ``N`` is
+RO* and WO* registers lie behind ``CORE_RESET`` (see Resets). The
+write-only registers ``TIMEBASE_LOAD``, ``LOOP_CMD`` and ``OBS_CMD`` read 0,
+and so do the channel offsets ``B1_NCO`` and ``B2_NCO``. ``N`` is
 NUM_CHANNELS. ``ID[7:0]`` reads 6 in this build (see the sizing in :doc:`specification`).
 
 ``CTRL.IRQ_LOW`` exists only in the metal-only revision of release 1.2. In
@@ -174,7 +178,7 @@ Channel n (0 to N-1) occupies the window 0x1000 + n x 0x400. Offsets within it:
 offset   name               type reset    fields
 ======== ================== ==== ======== ==================================================================
 0x000    ``CODE[0..255]``   RW   --       ``[15:0]`` band-1 code SRAM word; chip c is bit ``c[3:0]`` of word ``c[11:4]``
-0x100    ``CTRL``           RW   0        ``[0]`` BOC_EN, ``[1]`` B1_ARM, ``[2]`` B2_ARM; ARM bits clear when applied
+0x100    ``CTRL``           RW   0        ``[0]`` BOC_EN, ``[1]`` B1_ARM, ``[2]`` B2_ARM; ARM bits clear when applied (see :doc:`processing`, section Correlators, Arm timing)
 0x101    ``B1_CODE_LEN``    RW   1022     ``[11:0]`` band-1 code length minus 1
 0x102    ``B1_CARR_FREQ``   RW   0        ``[31:0]`` band-1 carrier NCO word
 0x103    ``B1_CODE_FREQ``   RW   0        ``[31:0]`` band-1 code NCO word, below 2^30
@@ -263,7 +267,11 @@ fixed in each case.
   same NCO word in one cycle, the host's word is written last and stays.
 * **Host and correlator on a code SRAM.** The correlator's read is served
   first; the host access follows in the next cycle. A host write never
-  changes the chip value already fetched into the replica window.
+  changes the chip value already fetched into the replica window. The
+  correlator reads each code word once, when the last chip of the word
+  before it enters the window, and at an arm, so a write to the word in use
+  acts from that word's next read. A ``CODE`` write also delays a pending
+  band-1 arm (see :doc:`processing`, section Correlators, Arm timing).
 * **Host and engines on the loop and observable memories.** A host access
   set up by ``LOOP_CMD`` or ``OBS_CMD`` is carried out only while the engine
   that owns the memory is between passes, never between a pass's read of a
@@ -271,7 +279,8 @@ fixed in each case.
   therefore seen after that pass, and a pass never uses a partly written
   state. ``STATUS[2]`` and ``STATUS[3]`` stay set from the command until the
   access is done, at most 3,100 ``core_clk`` cycles later. A new command
-  while one is pending is dropped.
+  while one is pending is dropped. A command takes ``LOOP_ADDR`` or
+  ``OBS_ADDR`` and the write data as they stand when it is written.
 * **Host and tracking engine on a correlator's NCO words.** The engine
   writes only correlators whose ``TRACK_EN`` bit was set at the epoch mark.
   A host that moves a correlator to a new satellite clears its bit, loads
@@ -325,8 +334,9 @@ secondary chips and indices from the registers as they stand in cycle a-1.
   and the second, chip 0, takes the next index after s0.
 * **A write just before an arm.** A write of ``B1_SEC_CODE``,
   ``B1_SEC_LEN`` or ``B1_SET_SEC`` on the pins in cycle p acts on an arm in
-  cycle p+3 or later. ``B1_CODE_LEN`` and ``B1_SET_CHIP`` delay
-  the arm as in the frozen chip, until their chips are fetched again.
+  cycle p+3 or later and does not delay the arm. Writes of
+  ``B1_CODE_LEN``, ``B1_SET_CHIP`` and ``CODE`` words delay it as in the
+  frozen chip (see :doc:`processing`, section Correlators, Arm timing).
 * **A host write to the code SRAM** changes no chip already in the window,
   as in the frozen chip; the secondary chip is applied as a chip enters.
 
@@ -418,19 +428,34 @@ close. The observable pass of second mark M+1 uses the tag of mark M; a
 constant station offset therefore appears unchanged, and a step of it
 appears one second late.
 
+The first second mark after the sample domain leaves reset has no window.
+No tag is published for it and ``PPS_MISSING`` is not set. The first window
+opens at epoch floor(``EPOCHS_PER_SEC``/2) of that second and gives the tag
+of the next mark.
+
+``pps_in`` passes a two-stage synchronizer on ``smp_clk``, and its edge is
+found from two successive samples. It must therefore stay high for at least
+two ``smp_clk`` periods (28.6 ns), and low for as long before each rising
+edge.
+
 Resets
 ------
 
 ======================= ====================================================== ===============================
 reset                   clears                                                 minimum length
 ======================= ====================================================== ===============================
-``rst_n`` low           every flip-flop of every domain, at once               2 ``smp_clk`` periods (28.6 ns)
+``rst_n`` low           every flip-flop of every domain at once, except the    2 ``smp_clk`` periods (28.6 ns)
+                        engines' datapath registers
 ``CTRL.SMP_RESET`` = 1  sample domain, FIFO write side, FIFO pointers,         from its write frame to the
-                        timebase copies, tag and strobe                        frame that clears it
+                        timebase copies, tag window and ``PPS_TAG``, and       frame that clears it
+                        strobe
 ``CTRL.CORE_RESET`` = 1 FIFO read side and pointers, broadcast, channels,      as ``SMP_RESET``
                         tracking and observable engines, core status counts
 ``CHAN_RESET[n]`` = 1   channel n                                              as ``SMP_RESET``
 ======================= ====================================================== ===============================
+
+The datapath registers of the tracking and observable engines have no
+reset, and every pass writes them before it reads them.
 
 ``rst_n`` must rise while ``spi_cs_n`` is high. It asserts every domain
 asynchronously; ``core_clk`` and ``smp_clk`` each leave reset through a
@@ -451,23 +476,23 @@ FIFO starts again at half depth. The crossings of ``TIMEBASE_LOAD`` and of
 the 1PPS tag are cleared by ``rst_n`` alone, so a ``TIMEBASE_LOAD`` written
 during either soft reset still acts from the next second mark.
 
-=================== ================================================================================
-soft reset          timebase, strobe and 1PPS windows
-=================== ================================================================================
-``SMP_RESET`` alone stopped; when the reset ends the timebase restarts with a second mark, using
-                    the settings as the registers hold them then. No tag is published while the
-                    sample domain is in reset, and ``PPS_TAG`` reads 0 until the first window
-                    after the restart closes.
+==================== ================================================================================
+soft reset           timebase, strobe and 1PPS windows
+==================== ================================================================================
+``SMP_RESET`` alone  stopped; when the reset ends the timebase restarts with a second mark, using
+                     the settings as the registers hold them then. No tag is published while the
+                     sample domain is in reset, and ``PPS_TAG`` reads 0 until the first window
+                     after the restart closes.
 ``CORE_RESET`` alone run on, with the loaded settings. Windows close and their tags reach
-                    ``PPS_TAG`` and ``IRQ_STATUS`` as usual. The core takes words from the FIFO's
-                    restart, in mid-epoch, and the channels and engines start from the next epoch
-                    and second marks.
-both                the sample domain leaves reset when ``SMP_RESET`` is cleared, also while
-                    ``CORE_RESET`` stays 1, and restarts with a second mark within the handshake
-                    time (``STATUS`` then reads 0x2). The FIFO write side stays in reset until
-                    ``CORE_RESET`` is cleared. When both are cleared in one frame, the core sees
-                    the restart's second mark.
-=================== ================================================================================
+                     ``PPS_TAG`` and ``IRQ_STATUS`` as usual. The core takes words from the FIFO's
+                     restart, in mid-epoch, and the channels and engines start from the next epoch
+                     and second marks.
+both                 the sample domain leaves reset when ``SMP_RESET`` is cleared, also while
+                     ``CORE_RESET`` stays 1, and restarts with a second mark within the handshake
+                     time (``STATUS`` then reads 0x2). The FIFO write side stays in reset until
+                     ``CORE_RESET`` is cleared. When both are cleared in one frame, the core sees
+                     the restart's second mark.
+==================== ================================================================================
 
 While ``CORE_RESET`` is 1, or the core domain has not left reset, the host
 interface refuses every access marked RO* or WO* above, every access to a
@@ -489,7 +514,8 @@ Scan
 
 In test mode the tester pulses ``core_clk``, ``smp_clk`` and ``spi_sck`` in
 phase at 25 MHz with ``scan_en`` high. Four chains run from ``scan_in[i]`` to
-``scan_out[i]``; each passes through two channels' internal chains and a
-quarter of the top's registers, ordered by clock domain, with a lockup latch
-at each change of clock. ``scan_out`` is 0 in functional mode only when the
-last register of its chain is 0; it is not a functional output.
+``scan_out[i]``, each ordered by clock domain with a lockup latch at each
+change of clock. Their makeup and lengths, and so the pulses per load, are
+given in the section Scan of :doc:`specification`. ``scan_out`` is 0 in
+functional mode only when the last register of its chain is 0. It is not a
+functional output.

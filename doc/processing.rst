@@ -68,9 +68,20 @@ that A is loaded with ``B2_A_INIT`` when A has given ``B2_A_LEN`` + 1 chips
 since it was last loaded, and that at the wrap from the last chip to chip 0
 A and B are loaded with ``B2_A_INIT`` and ``B2_B_INIT``. The band-2 product
 chip is the primary chip XOR bit s of ``B2_SEC_CODE``; s steps at every wrap
-to chip 0 and returns to 0 after ``B2_SEC_LEN``. The band-1 product chip is
-the code bit alone. A chip entering the window carries its own secondary
-bit, so the early chip just past a wrap already uses the next one.
+to chip 0 and returns to 0 after ``B2_SEC_LEN``. From an index above
+``B2_SEC_LEN`` (set by ``B2_SET_SEC``, or left by a shorter length) s counts
+on modulo 32, and bits above 19 of ``B2_SEC_CODE`` read 0. Band 1's
+secondary index follows a different rule (see below). The band-1 product
+chip is the code bit alone. A chip entering the window carries its own
+secondary bit, so the early chip just past a wrap already uses the next one.
+
+A code length written below the running chip index leaves c above the last
+chip. c then counts on to the rollover of its 12 or 14 bits. Band 1 takes
+the rollover as chip 0 entering the window (in the ECO revision s1 steps
+there). Band 2 takes it as a plain step, in which A and B step and s is
+kept. The count a likewise runs on past a shortened ``B2_A_LEN`` to its
+14-bit rollover, and A is next loaded with ``B2_A_INIT`` when a reaches
+``B2_A_LEN`` again or at the code's wrap, whichever comes first.
 
 **Band-1 secondary code (ECO revision).** The chip built with the late
 change gives band 1 a secondary index s1 (5 bits) and makes its product chip
@@ -121,10 +132,11 @@ and late chips with NOT h.
 
 **Per sample.** For each sample with ``bc_valid`` set, in order:
 
-1. If the sample carries the epoch mark and the band's ARM bit is set, the
-   arm is applied: c := ``SET_CHIP``, phi := 0, theta := 0, kappa := 0,
-   x := 0; w[0] and w[1] := the product chips of c and c+1 (modulo the code
-   length), w[-1] := w[0]. Band 2 also loads A := ``B2_SET_A``,
+1. If the sample carries the epoch mark, the band's ARM bit is set and its
+   setup is ready (see Arm timing below), the arm is applied:
+   c := ``SET_CHIP``, phi := 0, theta := 0, kappa := 0, x := 0; w[0] and
+   w[1] := the product chips of c and c+1 (modulo the code length),
+   w[-1] := w[0]. Band 2 also loads A := ``B2_SET_A``,
    B := ``B2_SET_B``, s := ``B2_SET_SEC``, and a := c when c is at most
    ``B2_A_LEN``, else c - ``B2_A_LEN`` - 1. In the ECO revision band 1
    forms the secondary indices of its window chips as given under Code
@@ -140,7 +152,7 @@ and late chips with NOT h.
    AD.Q += (early - late) x mQ, with each chip as +1 or -1.
 5. Update: theta := theta + carrier word, kappa += the carry out of theta;
    phi := phi + code word; on a carry out of phi the chip advances:
-   c := c + 1 (0 after the last chip), x := x + 1,
+   c := c + 1 (0 after the last chip, see Code for c above it), x := x + 1,
    w := (w[0], w[1], product chip of the new c+1).
 
 A sum that an epoch holds is therefore the sum over the samples from its
@@ -155,6 +167,41 @@ channel's pins in cycle p (see the channel port timing in
 p+2. A write by the tracking engine writes both words of one correlator,
 which take effect in the same update one cycle later, that of the sample of
 cycle p+3 (see Tracking latency).
+
+**Code registers.** A code register written while the band runs acts on
+chips as they enter the window, and a chip already in the window keeps its
+value. Band 1 chooses the index of the next chip to enter one advance
+ahead, and the band-2 generator steps one cycle after each advance. With the
+write on the channel's pins in cycle p:
+
+* A ``B1_CODE_LEN`` write acts from the second chip that enters the window
+  by an advance in cycle p+2 or later.
+* A write of ``B2_CODE_LEN``, ``B2_A_INIT``, ``B2_A_LEN``, ``B2_B_INIT``,
+  ``B2_SEC_LEN`` or the feedback taps of ``B2_A_CFG`` or ``B2_B_CFG`` acts
+  from the second chip that enters by an advance in cycle p+1 or later.
+* The output taps of ``B2_A_CFG`` and ``B2_B_CFG`` and ``B2_SEC_CODE`` act
+  on every chip that enters by an advance in cycle p+2 or later.
+
+In the first two cases the first chip that enters in those cycles is free,
+and may follow the old or the new value. ``B1_SET_CHIP`` and ``B2_SET_CHIP``
+to ``B2_SET_SEC`` act only at an arm.
+
+**Arm timing.** The setup writes of band 1 are writes of ``B1_CODE_LEN``,
+``B1_SET_CHIP`` and any ``CODE`` word, and those of band 2 are writes of
+``B2_CODE_LEN`` to ``B2_SET_SEC`` other than ``B1_SET_CHIP``. Let p be the
+cycle in which the later of the band's last setup write and the ``CTRL``
+write that sets its ARM bit is on the channel's pins. A pending arm is
+applied at an epoch mark whose sample is in cycle p+2 or later, at the
+latest at the first such mark in cycle p+K or later, with K = 10 for band 1
+and K = 3 for band 2, and it uses the new setup. ARM reads 1 until then.
+Both the write and the mark are counted at the channel's pins, so K holds
+whatever the depths of the configuration and broadcast buses.
+Once ARM is set, band 1 reads both arm chips from the code SRAM again after
+each setup write and after a reset, and arms only when both are fresh. This
+takes 6 cycles, and up to 10 behind the correlator's own reads. Band 2
+registers its arm chips from the setup one cycle ahead. An arm at a mark in
+cycle p+1 or earlier, with ARM already set, uses the setup as it stood
+before the write.
 
 **Advance spacing.** An arm sets phi to 0, and each update adds a code word
 below 2^30 to phi, so a carry out of phi needs at least four updates after
@@ -188,6 +235,11 @@ The engine writes {V', W'} to word 3j, {eD, eC} to word 3j+2, leaves word
 correlator's NCO words. The host sets W and V to the carrier and code words
 it wants at the start.
 
+A channel held in ``CHAN_RESET`` is served like any other, with its dump
+words read as 0. A tracked correlator of that channel therefore keeps V and
+W, its discriminators are written as 0, and its NCO pair is lost, because
+the channel takes no write while in reset.
+
 Tracking latency
 ----------------
 
@@ -220,11 +272,19 @@ At each epoch mark that carries a second mark, and while ``CTRL.OBS_EN`` is
 1, the observable engine runs one pass after the tracking pass, over the
 channels n = 0 to N-1. It reads dump words 4 to 8 of each channel within the
 same epoch, so an epoch must be at least 1,536 words. The pass ends within
-3,000 cycles. Its track second index t runs from 0 to M - 1 (M =
-``TRACK_SECONDS``) and returns to 0 after M - 1, or when ``OBS_EN`` is set
-again. ``TRACK_SECOND`` shows the index of the next pass. A pass samples
-``TRACK_SECONDS``, ``HATCH_SHIFT`` and the coefficients ``KC1`` to
-``FIT_SHIFT`` when it starts, so a write during a pass acts from the next one.
+3,000 cycles. A second mark that comes while the previous pass still runs,
+as one can after an ``SMP_RESET`` restart, starts no pass. It sets no
+``SECOND``, t does not advance and no words are written. The pass also
+serves a channel held in ``CHAN_RESET``, whose dump words read as 0, and
+forms that channel's observable words from them.
+
+The track second index t runs from 0 to M - 1 (M = ``TRACK_SECONDS``) and
+returns to 0 after the pass that ends the track (step 7), or when
+``OBS_EN`` changes from 0 to 1. A ``CTRL`` write that leaves ``OBS_EN`` at 1
+does not restart the track. ``TRACK_SECOND`` shows the index of the next
+pass. A pass samples ``TRACK_SECONDS``, ``HATCH_SHIFT`` and the coefficients
+``KC1`` to ``FIT_SHIFT`` when it starts, so a write during a pass acts from
+the next one.
 
 Arithmetic uses one operation, MUL(a, b, k) = bits [63:0] of
 ((a x b) >>> k), with a as a signed 64-bit and b as a signed 25-bit value.
@@ -253,9 +313,11 @@ For channel n:
 6. Fit sums, with u = 2t - (M - 1) and q = 3u^2 - (M^2 - 1):
    at t = 0 the sums start from 0; S0 += r, S1 += MUL(r, u, 0),
    S2 += MUL(r, q, 0), in words 6n+3 to 6n+5.
-7. At t = M - 1, after step 6, words 6n+3 to 6n+5 := MUL(S0, FIT_R0,
-   shift 0), MUL(S1, FIT_R1, shift 1), MUL(S2, FIT_R2, shift 2), and the pass
-   sets ``IRQ_STATUS.TRACK``.
+7. The track ends at the first pass with t at or above M - 1 (t lies above
+   it when ``TRACK_SECONDS`` is lowered during a track). After step 6,
+   words 6n+3 to 6n+5 := MUL(S0, FIT_R0, shift 0), MUL(S1, FIT_R1,
+   shift 1), MUL(S2, FIT_R2, shift 2), the pass sets ``IRQ_STATUS.TRACK``,
+   and t returns to 0.
 
 The polynomials 1, u and q are orthogonal over t = 0 to M - 1, so the fit
 terms c0, c1 and c2 are the least-squares coefficients of r on them when the

@@ -463,14 +463,28 @@ against the 0 ns minimum output delay.
 Scan
 ----
 
-Four chains of about 3,650 flip-flops each run from ``scan_in[i]`` to
-``scan_out[i]``. The six channels' internal chains (1,733 flip-flops each)
-and the top's 4,195 flip-flops are shared out so that the chains differ by
-less than 10%: chains 0 and 1 pass through two channels each and a small part
-of the top's registers, chains 2 and 3 through one channel each and the rest
-of the top's registers. The channel's ``scan_in`` and
-``scan_out`` ports are declared in the RTL with ``scan_out`` tied to 0, and
-the flow stitches the chain. One load at 40 ns takes about 96 us.
+Four chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 2 each
+run through one column of two channels, entering the upper channel and
+leaving through the lower one, and then through a share of the top's
+core-clock flip-flops, those nearest the lower channel's ``scan_out`` pin.
+Chain 3 holds the rest of the top's flip-flops (sample, core and SPI
+domains) with the two lockup latches. The shares are set so that the chains
+are equal within a few flip-flops. The eight-channel chips run every chain
+through a column, as given in the section Eight-channel derivative, Scan.
+The channel's ``scan_in`` and ``scan_out`` ports are declared in the RTL
+with ``scan_out`` tied to 0, and the flow stitches the chain.
+
+One load takes as many shift pulses as the longest chain holds flip-flops.
+The lengths below are those of the scan shift simulation in the runs named.
+
+========================== ======================= ============= ======
+chip                       flip-flops per chain    load at 40 ns run
+========================== ======================= ============= ======
+release 1.0                3,684 to 3,686          147 us        28
+release 1.0, E1C revision  3,684 to 3,792          152 us        28
+release 1.1                4,664                   187 us        45
+release 1.2                4,708                   188 us        51
+========================== ======================= ============= ======
 
 The chains follow these rules:
 
@@ -750,8 +764,8 @@ group, and the groups tried. The mask list is a layer-by-layer XOR of the
 base's and the revision's GDS, in which only metal and via layers may
 differ.
 
-The first revision, ``CTRL.IRQ_LOW`` (``doc/interface.rst``), takes seven
-cells of one group: a flip-flop for the bit, the multiplexer that loads it
-on a ``CTRL`` write, the OR, NOR and AND that decode ``CTRL``'s address, the
-XOR that inverts ``irq``'s next state and the AND-OR that adds the bit to the
-read-back.
+The first revision, ``CTRL.IRQ_LOW`` (see :doc:`interface`, section
+Interrupt), takes seven cells of one group: a flip-flop for the bit, the
+multiplexer that loads it on a ``CTRL`` write, the OR, NOR and AND that
+decode ``CTRL``'s address, the XOR that inverts ``irq``'s next state and the
+AND-OR that adds the bit to the read-back.
