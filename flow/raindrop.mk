@@ -90,12 +90,12 @@ $(RAINDROP_DIR)/4_cts.odb: $(RAINDROP_DIR)/cts.stamp
 
 # global route, antennas and detailed route
 $(RAINDROP_DIR)/global_route.stamp: content-stamps $(RAINDROP_DIR)/4_cts.odb $(CHANNEL_LIB) $(CHANNEL_FAST_LIB) \
-		constraints/raindrop_func.sdc flow/scripts/raindrop_corners.tcl flow/scripts/raindrop_global_route.tcl
+		constraints/raindrop_func.sdc flow/scripts/raindrop_corners.tcl flow/scripts/raindrop_global_route.tcl $(GLOBAL_ROUTE_TCL)
 	$(stamp)
 
 $(RAINDROP_DIR)/5_global_route.odb: $(RAINDROP_DIR)/global_route.stamp
 	$(call run_openroad,flow/scripts/raindrop_global_route.tcl,$(RAINDROP_DIR)/global_route.log)
-	@grep -E "^(channel diodes|rebuffer chains|worst slack|tns)|^Total  " $(RAINDROP_DIR)/global_route.log
+	@grep -E "^(channel diodes|rebuffer chains|setup after legalized|worst slack|tns)|^Total  " $(RAINDROP_DIR)/global_route.log
 
 $(RAINDROP_DIR)/route.stamp: content-stamps $(RAINDROP_DIR)/5_global_route.odb flow/scripts/raindrop_corners.tcl \
 		flow/scripts/raindrop_route.tcl $(CLOSURE_TCL)

@@ -218,6 +218,25 @@ global_route -end_incremental -congestion_report_file build/raindrop/5_congestio
 estimate_parasitics -global_routing
 set routed_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts [format "setup once legalized and routed: %.3f ns" $routed_slack]
+
+# repair once legalized
+# a derivative's settings, in the file that GLOBAL_ROUTE_TCL names, may ask for rounds of setup
+# repair on the legalized and routed design ahead of taking its rebuffer runs out; release 1.0
+# and the spare base run none
+set legalized_repair_rounds 0
+if {[info exists ::env(GLOBAL_ROUTE_TCL)] && $::env(GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(GLOBAL_ROUTE_TCL)
+}
+for {set round 1} {$round <= $legalized_repair_rounds && $routed_slack < -0.2} {incr round} {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100
+    move_onto_rows $block
+    global_route -start_incremental
+    detailed_placement -max_displacement {2000 1000}
+    global_route -end_incremental -congestion_report_file build/raindrop/5_congestion_round$round.rpt
+    estimate_parasitics -global_routing
+    set routed_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    puts [format "setup after legalized repair round %d: %.3f ns" $round $routed_slack]
+}
 set chained {}
 if {$routed_slack < -0.2} {
     set chained [rebuffer_runs $block]
