@@ -70,16 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=track",
-      "+test=observe",
+      "+test=observe,residual_wrap",
       "+test=reset_alone",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=contention",
       "+test=fifo_overflow",
       "+test=fifo_underflow",
-      "+test=pps_tag",
+      "+test=pps_tag,core_tag",
       "+test=registers",
-      "+test=timebase"
+      "+test=timebase,core_timebase,smp_release"
     ]
   },
   "spec": "doc/specification.rst",

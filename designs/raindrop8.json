@@ -76,10 +76,10 @@
       "+test=eco_pilot",
       "+test=workload",
       "+test=track",
-      "+test=observe",
+      "+test=observe,residual_wrap",
       "+test=registers",
       "+test=contention",
-      "+test=reset_alone"
+      "+test=reset_alone,core_timebase,core_tag,smp_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,10 +73,10 @@
       "+test=irq_reset",
       "+test=workload",
       "+test=track",
-      "+test=observe",
+      "+test=observe,residual_wrap",
       "+test=registers",
       "+test=contention",
-      "+test=reset_alone",
+      "+test=reset_alone,core_timebase,core_tag,smp_release",
       "+test=eco_registers",
       "+test=eco_resets"
     ]

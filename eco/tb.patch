@@ -228,7 +228,7 @@ diff -ruN a/tb/model/stream_model.sv b/tb/model/stream_model.sv
 diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
 --- a/tb/raindrop_tb.sv	2026-12-23 18:58:15.148917277 +0000
 +++ b/tb/raindrop_tb.sv	2026-12-23 18:58:15.153096683 +0000
-@@ -2602,6 +2602,762 @@
+@@ -2967,6 +2967,762 @@
    endtask
  
  
@@ -991,16 +991,16 @@ diff -ruN a/tb/raindrop_tb.sv b/tb/raindrop_tb.sv
    initial begin
      errors = 0;
      checks = 0;
-@@ -2673,6 +3429,12 @@
-       "pps_tag": run_pps_tag();
-       "registers": run_registers();
-       "timebase": run_timebase();
-+      "eco_registers": run_eco_registers();
-+      "eco_wrap": run_eco_wrap();
-+      "eco_arm": run_eco_arm();
-+      "eco_write": run_eco_write();
-+      "eco_resets": run_eco_resets();
-+      "eco_pilot": run_eco_pilot();
-       default: fail($sformatf("unknown test %s", test));
-     endcase
-     finish_run();
+@@ -3053,6 +3809,12 @@
+         "pps_tag": run_pps_tag();
+         "registers": run_registers();
+         "timebase": run_timebase();
++        "eco_registers": run_eco_registers();
++        "eco_wrap": run_eco_wrap();
++        "eco_arm": run_eco_arm();
++        "eco_write": run_eco_write();
++        "eco_resets": run_eco_resets();
++        "eco_pilot": run_eco_pilot();
+         default: fail($sformatf("unknown test %s", test));
+       endcase
+     end

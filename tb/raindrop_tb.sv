@@ -30,8 +30,14 @@ module raindrop_tb;
   localparam logic [14:0] TRACK_SECOND = 15'h0014;
   localparam logic [14:0] PPS_TAG = 15'h0018;
   localparam logic [14:0] KC1 = 15'h0020;
+  localparam logic [14:0] KC2 = 15'h0021;
+  localparam logic [14:0] KL1 = 15'h0022;
+  localparam logic [14:0] KL2 = 15'h0023;
+  localparam logic [14:0] ALPHA = 15'h0024;
+  localparam logic [14:0] BETA = 15'h0025;
   localparam logic [14:0] IFC1 = 15'h0026;
   localparam logic [14:0] IFC2 = 15'h0027;
+  localparam logic [14:0] WORD_TU = 15'h0028;
   localparam logic [14:0] FIT_R0 = 15'h0029;
   localparam logic [14:0] FIT_SHIFT = 15'h002C;
   localparam logic [14:0] LOOP_ADDR = 15'h0030;
@@ -1592,6 +1598,365 @@ module raindrop_tb;
     end
   endtask
 
+  // residual over a track in which S passes 2^48 tu, with the range written modulo 2^48 tu
+  task automatic run_residual_wrap();
+    logic [63:0] smoothed[$];
+    logic [63:0] word;
+    logic [63:0] result;
+    logic [47:0] range;
+    logic [47:0] latched;
+    logic [31:0] value;
+    logic signed [31:0] residual;
+    longint mark;
+    int epoch_words;
+    int seconds_per_track;
+    epoch_words = 1536;
+    seconds_per_track = 40;
+    source.mode = 1;
+    bring_up(epoch_words, 2, 64);
+
+    // code alone, at the largest weights and the fastest code word, so S grows by about 2^45.6 tu a second
+    reg_write(KC1, 24'hFF_FFFF);
+    reg_write(KC2, 0);
+    reg_write(KL1, 0);
+    reg_write(KL2, 0);
+    reg_write(ALPHA, 24'h7F_FFFF);
+    reg_write(BETA, 0);
+    reg_write(WORD_TU, 0);
+    reg_write(HATCH_SHIFT, 0);
+    reg_write(TRACK_SECONDS, seconds_per_track);
+    channel_write(0, B1_CODE_FREQ, 32'h3FFF_FFFF);
+    arm_channel(0, 0);
+    wait_epochs(1);
+    clear_irq();
+    reg_write(CTRL, 32'h4);
+
+    // twelve frames fill most of a 3,072-word second and leave no room to clear the SECOND interrupt, so the host
+    // writes MODEL during the pass, two seconds ahead, and queues its reads behind the pass with OBS_CMD
+    range = 0;
+    latched = 0;
+    for (int t = 0; t < seconds_per_track; t++) begin
+      mark = timebase.next_second(edge_count);
+      wait_edge(mark + MARK_MARGIN);
+      // the track's last pass is the longest, and no pass of this track uses a range written then
+      if (t >= 2 && t < seconds_per_track - 1) begin
+        range = 48'(smoothed[$] + 2 * (smoothed[$] - smoothed[$ - 1]));
+        channel_write(0, MODEL_LO, range[31:0]);
+        channel_write(0, MODEL_HI, {16'd0, range[47:32]});
+      end
+
+      obs_read(2, result);
+      model_sync_to(timebase.next_second(frame_read_edge) - 1);
+      check(result === model.observables.memory[2],
+            $sformatf("residual_wrap second %0d: word 2 is 0x%016h, model 0x%016h", t, result,
+                      model.observables.memory[2]));
+      obs_read(1, word);
+      model_sync_to(timebase.next_second(frame_read_edge) - 1);
+      check(word === model.observables.memory[1],
+            $sformatf("residual_wrap second %0d: S 0x%016h, model 0x%016h", t, word, model.observables.memory[1]));
+      smoothed.push_back(word);
+
+      // the rule from the chip's own S and the range latched at this mark
+      residual = residual_of(smoothed[$], latched, 0);
+      check(result[31:0] === residual,
+            $sformatf("residual_wrap second %0d: r 0x%08h, the rule gives 0x%08h from S 0x%016h and MODEL 0x%012h", t,
+                      result[31:0], residual, smoothed[$], latched));
+      if (t >= 3)
+        check(result[31:0] !== 32'h7FFF_FFFF && result[31:0] !== 32'h8000_0000,
+              $sformatf("residual_wrap second %0d: r 0x%08h saturated with S 0x%016h and MODEL 0x%012h", t,
+                        result[31:0], smoothed[$], latched));
+      if (debug)
+        $display("residual_wrap: second %0d, S 0x%016h, r %0d, host done %0d words after the mark", t, smoothed[$],
+                 $signed(result[31:0]), edge_count - mark);
+      // the last pass also forms the fit terms, so its reads may end after the next mark; their commands, which
+      // the model comparison covers, still come before it
+      if (t < seconds_per_track - 1)
+        check(edge_count < mark + 2 * epoch_words - MARK_MARGIN,
+              $sformatf("residual_wrap second %0d: host steps end %0d words after the mark", t, edge_count - mark));
+      latched = range;
+    end
+    check(smoothed[$][63:48] !== 16'd0, $sformatf("residual_wrap: S 0x%016h never passed 2^48 tu", smoothed[$]));
+    reg_read(IRQ_STATUS, value);
+    check(value[IRQ_SECOND] === 1'b1 && value[IRQ_TRACK] === 1'b1,
+          $sformatf("residual_wrap: IRQ_STATUS 0x%02h after the track's last pass", value[7:0]));
+  endtask
+
+  task automatic count_strobes(int seconds, string what);
+    int strobes_before;
+    strobes_before = strobes_seen;
+    wait_seconds(seconds);
+    check(strobes_seen == strobes_before + seconds,
+          $sformatf("%s: %0d strobes over %0d seconds", what, strobes_seen - strobes_before, seconds));
+  endtask
+
+  task automatic check_epoch_samples(int expected, string what);
+    logic [31:0] value;
+    wait_epochs(2);
+    reg_read(EPOCH_SAMPLES, value);
+    check(value === expected, $sformatf("%s: EPOCH_SAMPLES %0d, expected %0d", what, value, expected));
+  endtask
+
+  // CORE_RESET alone: the timebase runs on with the loaded settings, and only TIMEBASE_LOAD changes them
+  task automatic run_core_timebase();
+    logic [31:0] value;
+    source.mode = 1;
+    bring_up(1600, 2, 40);
+    // the model is not followed through the resets
+    stream.hold_edge = edge_count;
+
+    // a load written during CORE_RESET acts from the next second mark
+    wait_edge(timebase.next_second(edge_count) + 200);
+    reg_write(EPOCH_WORDS, 1536);
+    reg_write(STROBE_WORDS, 20);
+    reg_write(CTRL, 32'h2);
+    reg_write(TIMEBASE_LOAD, 1);
+    timebase.load(frame_end_edge, 1536, 2, 20);
+    reg_write(CTRL, 32'h0);
+    count_strobes(3, "load during CORE_RESET");
+    check_epoch_samples(3072, "load during CORE_RESET");
+
+    // settings written without a load, before and during CORE_RESET, stay out
+    wait_edge(timebase.next_second(edge_count) + 200);
+    reg_write(STROBE_WORDS, 100);
+    reg_write(EPOCH_WORDS, 2000);
+    reg_write(CTRL, 32'h2);
+    reg_write(STROBE_WORDS, 50);
+    reg_read(STATUS, value);
+    check(value[1:0] === 2'b10, $sformatf("STATUS 0x%08h during CORE_RESET alone", value));
+    reg_write(CTRL, 32'h0);
+    check_reg(EPOCH_WORDS, 2000, "EPOCH_WORDS after CORE_RESET");
+    check_reg(STROBE_WORDS, 50, "STROBE_WORDS after CORE_RESET");
+    count_strobes(3, "settings without a load through CORE_RESET");
+    check_epoch_samples(3072, "settings without a load through CORE_RESET");
+
+    // the next load takes them
+    wait_edge(timebase.next_second(edge_count) + 200);
+    reg_write(TIMEBASE_LOAD, 1);
+    timebase.load(frame_end_edge, 2000, 2, 50);
+    count_strobes(3, "load after CORE_RESET");
+    check_epoch_samples(4000, "load after CORE_RESET");
+  endtask
+
+  // CORE_RESET alone across a tag window's close, with one edge, none and two: the tag is published as usual,
+  // and the first pass after the reset uses it
+  task automatic run_core_tag();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [63:0] word;
+    longint first;
+    int epoch_words;
+    int second_words;
+    epoch_words = 1536;
+    second_words = 2 * epoch_words;
+    source.mode = 1;
+    bring_up(epoch_words, 2, 64);
+    // the model is not followed through the resets
+    stream.hold_edge = edge_count;
+    reg_write(CTRL, 32'h4);
+    first = timebase.next_second(edge_count) + 2 * second_words;
+
+    // the window of mark M is [M - 1536, M + 1535], and each trial takes three seconds
+    for (int c = 0; c < 3; c++) begin
+      longint mark;
+      longint close;
+      realtime close_time;
+      logic [31:0] unused;
+      tag_t tag;
+      string what;
+      what = $sformatf("core_tag with %0d edges", c == 0 ? 1 : c == 1 ? 0 : 2);
+      mark = first + 3 * c * second_words;
+      close = mark + epoch_words;
+      pps_pulse(mark - second_words + 3 + c);
+      if (c == 0)
+        pps_pulse(close - 200);
+      if (c == 2) begin
+        pps_pulse(mark - 700);
+        pps_pulse(close - 236);
+      end
+
+      wait_edge(mark - epoch_words + 60);
+      tag = timebase.tag_of(timebase.second_of(mark - second_words));
+      reg_read(PPS_TAG, earlier);
+      check(earlier === tag_register(tag) && tag.valid,
+            $sformatf("%s: PPS_TAG 0x%08h before the trial, expected 0x%08h", what, earlier, tag_register(tag)));
+      clear_irq();
+
+      wait_edge(close - 600);
+      reg_write(CTRL, 32'h6);
+      reg_read(PPS_TAG, value);
+      check(value === earlier, $sformatf("%s: PPS_TAG 0x%08h before the close, expected 0x%08h", what, value,
+                                         earlier));
+      close_time = edge_time[edge_count - 1] + real'(close - edge_count + 1) * 2.0 * core_period;
+      frame_at(close_time + 12.0 * core_period + 48.0 * 2.0 * SPI_HALF, 0, PPS_TAG, 0, value);
+      tag = timebase.tag_of(timebase.second_of(mark));
+      check(value === tag_register(tag) && value !== earlier,
+            $sformatf("%s: PPS_TAG 0x%08h 12 cycles after the close during CORE_RESET, expected 0x%08h", what, value,
+                      tag_register(tag)));
+      reg_read(IRQ_STATUS, value);
+      check(value[IRQ_PPS_MISSING] === tag.missing && value[IRQ_PPS_DOUBLE] === tag.double_edge,
+            $sformatf("%s: IRQ_STATUS 0x%02h during CORE_RESET, missing %b double %b expected", what, value[7:0],
+                      tag.missing, tag.double_edge));
+      reg_write(CTRL, 32'h4);
+      check(edge_count < mark + second_words - MARK_MARGIN, $sformatf("%s: CORE_RESET cleared at word %0d of the second",
+                                                                     what, edge_count - mark));
+
+      // the channels left reset with every phase and MODEL at 0, so S is 0 and r is the tag alone
+      wait_edge(mark + second_words + 1700);
+      obs_read(2, word);
+      check(word === {16'd0, 15'd0, tag.valid,
+                      residual_of(0, 0, mul(tag.valid ? 64'($signed(tag.offset)) : 64'sd0, 25'd936229, 0))},
+            $sformatf("%s: observable word 2 is 0x%016h after the pass of the next mark, tag valid %b offset %0d",
+                      what, word, tag.valid, $signed(tag.offset)));
+    end
+  endtask
+
+  // CTRL frames at the least spacing
+  // a frame that clears SMP_RESET restarts the timebase after the frame's crossing and execution, the 12-cycle
+  // handshake, and the sample side's synchronizer and first word, so the mark is captured within this bound
+  localparam int RESTART_CYCLES = 28;
+
+  int last_ctrl;
+
+  task automatic ctrl_frames(int frames[$], output realtime release_time);
+    release_time = -1.0;
+    foreach (frames[i]) begin
+      if (frames[i][0] && !last_ctrl[0]) begin
+        strobe_checking = 0;
+        restart_seen = 0;
+        expect_restart = 1;
+        pending_epoch_words = 1536;
+        pending_epochs = 2;
+        pending_strobe = 64;
+      end
+      reg_write(CTRL, frames[i]);
+      if (!frames[i][0] && last_ctrl[0])
+        release_time = frame_end_time;
+      last_ctrl = frames[i];
+    end
+  endtask
+
+  task automatic check_restart(realtime release_time, string what);
+    int cycles;
+    // the strobe of the restart's mark rises three words after its capture
+    if (release_time + real'(RESTART_CYCLES + 8) * core_period > $realtime)
+      #(release_time + real'(RESTART_CYCLES + 8) * core_period - $realtime);
+    check(restart_seen, $sformatf("%s: no second mark after SMP_RESET was cleared", what));
+    if (!restart_seen)
+      return;
+    cycles = int'((edge_time[restart_origin] - release_time) / core_period);
+    check(cycles > 0 && cycles <= RESTART_CYCLES,
+          $sformatf("%s: second mark captured %0d core cycles after the frame that clears SMP_RESET, at most %0d", what,
+                    cycles, RESTART_CYCLES));
+    if (debug)
+      $display("%s: second mark captured %0d core cycles after the frame", what, cycles);
+  endtask
+
+  // SECOND_COUNT just after the core leaves reset, then the core's counts after the next mark
+  task automatic check_core_after(int seconds, string what);
+    logic [31:0] value;
+    reg_read(SECOND_COUNT, value);
+    check(value === seconds, $sformatf("%s: SECOND_COUNT %0d after the core left reset, expected %0d", what, value,
+                                       seconds));
+    wait_seconds(1);
+    reg_read(SECOND_COUNT, value);
+    check(value === seconds + 1, $sformatf("%s: SECOND_COUNT %0d after the next mark, expected %0d", what, value,
+                                           seconds + 1));
+    check_epoch_samples(3072, what);
+    check_reg(FIFO_OVERFLOWS, 0, what);
+    check_reg(FIFO_UNDERFLOWS, 0, what);
+    reg_read(IRQ_STATUS, value);
+    check(value[IRQ_OVERFLOW] === 1'b0 && value[IRQ_UNDERFLOW] === 1'b0 && value[IRQ_REFUSED] === 1'b0,
+          $sformatf("%s: IRQ_STATUS 0x%02h", what, value[7:0]));
+  endtask
+
+  task automatic run_smp_release();
+    logic [31:0] value;
+    logic [31:0] seconds_before;
+    realtime release_time;
+    source.mode = 1;
+    bring_up(1536, 2, 64);
+    // the model is not followed through the resets
+    stream.hold_edge = edge_count;
+    last_ctrl = 0;
+    clear_irq();
+
+    // SMP_RESET cleared while CORE_RESET stays: the sample domain leaves reset at once, the core at CTRL = 0
+    for (int first = 1; first <= 2; first++) begin
+      string what;
+      what = $sformatf("CTRL %0d, 3, 2", first);
+      wait_edge(timebase.next_second(edge_count) + 200);
+      ctrl_frames('{first, 3, 2}, release_time);
+      reg_read(STATUS, value);
+      check(value === 32'h2, $sformatf("%s: STATUS 0x%08h, expected 0x2", what, value));
+      check_restart(release_time, what);
+      count_strobes(1, what);
+      wait_edge(timebase.next_second(edge_count) + 200);
+      ctrl_frames('{0}, release_time);
+      reg_read(STATUS, value);
+      check(value[1:0] === 2'b00, $sformatf("%s, 0: STATUS 0x%08h", what, value));
+      check_core_after(0, $sformatf("%s, 0", what));
+    end
+
+    // the reverse order: the core leaves reset first, and sees the restart's mark
+    wait_edge(timebase.next_second(edge_count) + 200);
+    ctrl_frames('{2, 3, 1}, release_time);
+    reg_read(STATUS, value);
+    check(value[1:0] === 2'b01, $sformatf("CTRL 2, 3, 1: STATUS 0x%08h", value));
+    ctrl_frames('{0}, release_time);
+    check_restart(release_time, "CTRL 2, 3, 1, 0");
+    check_core_after(1, "CTRL 2, 3, 1, 0");
+
+    // each alone, and both set and cleared together
+    wait_edge(timebase.next_second(edge_count) + 200);
+    reg_read(SECOND_COUNT, seconds_before);
+    ctrl_frames('{1}, release_time);
+    reg_read(STATUS, value);
+    check(value[1:0] === 2'b01, $sformatf("SMP_RESET alone: STATUS 0x%08h", value));
+    ctrl_frames('{0}, release_time);
+    check_restart(release_time, "SMP_RESET alone");
+    check_core_after(seconds_before + 1, "SMP_RESET alone");
+
+    wait_edge(timebase.next_second(edge_count) + 200);
+    ctrl_frames('{2}, release_time);
+    reg_read(STATUS, value);
+    check(value === 32'h2, $sformatf("CORE_RESET alone: STATUS 0x%08h, expected 0x2", value));
+    ctrl_frames('{0}, release_time);
+    check_core_after(0, "CORE_RESET alone");
+    count_strobes(1, "after CORE_RESET alone");
+
+    wait_edge(timebase.next_second(edge_count) + 200);
+    ctrl_frames('{3}, release_time);
+    reg_read(STATUS, value);
+    check(value[1:0] === 2'b11, $sformatf("both resets: STATUS 0x%08h", value));
+    ctrl_frames('{0}, release_time);
+    check_restart(release_time, "both resets");
+    check_core_after(1, "both resets");
+  endtask
+
+  // a run may name several tests, separated by commas, which follow one another
+  string tests[$];
+
+  // the bench state that one test of a run leaves to the next
+  task automatic next_test();
+    strobe_checking = 0;
+    expect_restart = 0;
+    restart_seen = 0;
+    miso_checking = 0;
+    source.sats.delete();
+    source.mode = 0;
+    smp_half = core_period;
+    burst_left = 0;
+    end_mode = -1;
+    spi_tail = SPI_HALF;
+    stream.events.delete();
+    stream.drops.delete();
+    stream.hold_edge = -1;
+    stream.carried_epoch = 0;
+    stream.carried_second = 0;
+    timebase.pps_edges.delete();
+    wait_words(20);
+  endtask
+
   // FIFO underflow: smp_clk slightly slow
   task automatic run_fifo_underflow();
     logic [31:0] value;
@@ -2639,6 +3004,13 @@ module raindrop_tb;
     smp_data = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    tests.delete();
+    tests.push_back("");
+    foreach (test[k])
+      if (test[k] == ",")
+        tests.push_back("");
+      else
+        tests[$] = {tests[$], test.substr(k, k)};
     debug = $test$plusargs("debug");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -2661,20 +3033,29 @@ module raindrop_tb;
     rst_n = 0;
     #(2.0);
     strobe_armed = 1;
-    case (test)
-      "workload": run_workload();
-      "track": run_track();
-      "observe": run_observe();
-      "reset_alone": run_reset_alone();
-      "reset_min": run_reset_min();
-      "contention": run_contention();
-      "fifo_overflow": run_fifo_overflow();
-      "fifo_underflow": run_fifo_underflow();
-      "pps_tag": run_pps_tag();
-      "registers": run_registers();
-      "timebase": run_timebase();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      test = tests[i];
+      if (i > 0)
+        next_test();
+      case (test)
+        "workload": run_workload();
+        "track": run_track();
+        "observe": run_observe();
+        "reset_alone": run_reset_alone();
+        "reset_min": run_reset_min();
+        "contention": run_contention();
+        "fifo_overflow": run_fifo_overflow();
+        "fifo_underflow": run_fifo_underflow();
+        "residual_wrap": run_residual_wrap();
+        "core_timebase": run_core_timebase();
+        "core_tag": run_core_tag();
+        "smp_release": run_smp_release();
+        "pps_tag": run_pps_tag();
+        "registers": run_registers();
+        "timebase": run_timebase();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
     finish_run();
   end
 

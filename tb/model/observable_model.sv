@@ -48,6 +48,14 @@ package observable_model_pkg;
     return value[31:0];
   endfunction
 
+  // the range is modelled modulo 2^48 tu, so the difference is limited from its low 48 bits as a signed value
+  function automatic logic signed [31:0] residual_of(logic signed [63:0] smoothed, logic [47:0] model_range,
+                                                     logic signed [63:0] tag);
+    logic [63:0] difference;
+    difference = smoothed - $signed({16'd0, model_range}) - tag;
+    return sat32({{16{difference[47]}}, difference[47:0]});
+  endfunction
+
   function automatic int floor_log2(int value);
     int result;
     result = 0;
@@ -128,7 +136,7 @@ package observable_model_pkg;
 
         tag_words = tag_valid ? 64'($signed(tag_offset)) : 64'sd0;
         tag = mul(tag_words, unsigned25(settings.word_tu), 0);
-        residual = sat32(smoothed - $signed({16'd0, inputs[n].model_range}) - tag);
+        residual = residual_of(smoothed, inputs[n].model_range, tag);
         memory[6 * n + 2] = {16'(t), 15'd0, tag_valid, residual};
 
         if (t == 0) begin
