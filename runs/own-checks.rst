@@ -480,6 +480,36 @@ it failed as it must (exit status 1):
     above Metal4: _00721_ on Metal5
     LAYERS FAIL: 616 signal nets with wires above Metal4
 
+Bonding list
+------------
+
+``flow/scripts/raindrop_bonding.tcl`` (``make bonding``) reads the pinout
+table of the specification's section Pad ring and holds the floorplan's bond
+pads to it: each package pin's signal, its side, and that the pins follow
+each other counter-clockwise. On a floorplan of run 59's netlist made with
+the floorplan script of commit 2992378, which counted the west and north
+sides from their south and west ends, it failed on every pad of both sides:
+
+::
+
+    bonding list: pin 2 (u_pad_west_01_iovdd) does not follow pin 1 counter-clockwise
+    bonding list: pin 56 (u_pad_north_13_vss) does not follow pin 55 counter-clockwise
+    the bonding list disagrees with the pinout table in doc/specification.rst: 26 faults
+
+``tests/bonding/bad.sh`` (``make bonding-test``, in continuous integration)
+swaps ``pps_in`` and IOVDD in a copy of the table and must see the script
+fail. On run 59's floorplan it did:
+
+::
+
+    bonding list: pin 1 (u_pad_west_00_pps_in) carries pps_in, the table gives IOVDD
+    bonding list: pin 2 (u_pad_west_01_iovdd) carries IOVDD, the table gives pps_in
+    BONDING TEST PASS: the script fails on a table with pps_in and IOVDD swapped
+
+On run 59's floorplan with the committed table the script passes
+(``bonding list: 56 pins agree with the pinout table``), with ``pps_in`` at
+(105.0, 2156.0) um, the north end of the west side.
+
 Run 17
 ------
 

@@ -281,7 +281,7 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 9643c5a, the last change to `rtl/`; the bench,
+The RTL was frozen at commit 9643c5a; the bench,
 constraints and flow go on changing. A later RTL change needs a reason from a
 report, a review or a failing test, and is listed here. The die and core
 outline derived from the frozen netlists is in the Floorplan section of the
@@ -292,6 +292,7 @@ specification, and the floorplan script keeps it for later changes.
 | 33ee7cd | host register read in two held steps, one `core_clk` cycle more before the answer (`doc/interface.rst`) | run 13 setup -1.137 ns from the request address through the flat read mux to `answer_data` |
 | 33ee7cd | channel scan chains wired in the RTL, upper to lower channel of each column | run 13 equivalence: the channels' `scan_in` pins rewired by the flow |
 | 33ee7cd | dot product: bit 48 of the third held row, a constant 1, no longer held | run 13 rtl check: synthesis replaced that register by its constant |
+| 4931a22 | residual limited from the low 48 bits of S - `MODEL` - tag; timebase-load and 1PPS-tag crossings cleared by `rst_n` alone; `SMP_RESET` released while `CORE_RESET` is held (`obs_engine`, `smp_frontend`, `reset_ctrl`) | bench runs `residual_wrap`, `core_timebase`, `core_tag` and `smp_release` fail on the RTL before it (`runs/top-mends.rst`) |
 
 ## Targets and measured results
 
