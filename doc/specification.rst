@@ -480,7 +480,7 @@ The lengths below are those of the scan shift simulation in the runs named.
 ========================== ======================= ============= ======
 chip                       flip-flops per chain    load at 40 ns run
 ========================== ======================= ============= ======
-release 1.0                3,684 to 3,686          147 us        28
+release 1.0                3,686                   147 us        59
 release 1.0, E1C revision  3,684 to 3,792          152 us        28
 release 1.1                4,664                   187 us        45
 release 1.2                4,708                   188 us        51

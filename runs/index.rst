@@ -69,6 +69,12 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 56  b0cca4e  all        make signoff, clean +0.048   0.000     +0.054    0        0     release 1.0 in a fresh clone: channel PASS 27, raindrop OPEN on the tool row (28 pass), channel_eco PASS 29, raindrop_eco OPEN (29 pass); own checks; HANDOFF PASS, 50 files equal release-1.0.sha256
 57  b0cca4e  spare base make spare, kept    +0.241   0.000     +0.069    0        0     run 51's databases signed off again: channel8_spare PASS 28, raindrop8_spare OPEN on the tool row (29 pass); own checks; HANDOFF PASS 25; make spare-gates 69 of 69 on each netlist (3fe1263)
 58  3fe1263  spare rev. signoff run         +0.241   0.000     +0.070    0        0     run 52's raindrop8_metal signed off again with the gatesim tool row (class 6): SIGNOFF OPEN, 29 pass, gatesim and routing on tool rows; make metal-gates 65 of 65 on each netlist
+59  46bb0e0* channel    sign-off PASS       +0.445   0.000     +0.070    0        0     top-level mends, fresh clone: 28 checks pass, run 28's figures; hand-off files equal the list before the mends
+59  46bb0e0* raindrop   sign-off FAIL       +0.284   0.000     +0.073    0        0     28 pass; electrical: 304.5 fF of 300 at place8934/X; routing tool row; own checks pass (chains of 3,686); E1C revision stopped in its channel edit
+60  0ffba6e  raindrop8  ECO, stopped        +0.120   0.000     --        0        0     first global route -2.383 ns (TNS -74.3); two legalized repair rounds gave +0.021 ns; routed clean; stopped in the post-route ECO's reroute
+61  46bb0e0  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks pass, run 51's figures; channel hand-off equals the list before the mends; new base list written
+61  46bb0e0  spare base sign-off, running   --       --        --        0        0     13 checks passed when the landing came; no verdict
+62  46bb0e0  spare rev. sign-off, running   --       --        --        0        0     spare_g11 left 2 markers, spare_g19 routed the 20 nets clean; 8 checks passed (frozen among them) when the landing came
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -86,3 +92,4 @@ Records:
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
 * :doc:`derivative`: the eight-channel derivative, runs 30 to 46.
 * :doc:`spare`: release 1.2, the spare base and its metal-only revision, runs 48 to 58.
+* :doc:`top-mends`: the top-level mends of every release and their tests, runs 59 to 62.

@@ -63,19 +63,19 @@ channel_eco,wire_length_um,665232
 raindrop,bench_cycles,254320
 raindrop,bench_fifo_overflows,0
 raindrop,bench_sample_rate_pct,100
-raindrop,cell_area_um2,544930
+raindrop,cell_area_um2,545897
 raindrop,core_area_um2,3.48487e+06
 raindrop,die_area_um2,6.64608e+06
-raindrop,excepted_endpoints,6448
+raindrop,excepted_endpoints,6407
 raindrop,exceptions,28
-raindrop,hold_slack_ns,0.05371
+raindrop,hold_slack_ns,0.0725
 raindrop,max_delays_ns,54.284
 raindrop,period_ns,7.142
-raindrop,power_mw,117.742
-raindrop,setup_slack_ns,0.047737
-raindrop,synth_cells,26001
-raindrop,timed_endpoints,24358
-raindrop,wire_length_um,2.35297e+06
+raindrop,power_mw,116.939
+raindrop,setup_slack_ns,0.28386
+raindrop,synth_cells,25919
+raindrop,timed_endpoints,24348
+raindrop,wire_length_um,2.35832e+06
 raindrop8,bench_cycles,321904
 raindrop8,bench_fifo_overflows,0
 raindrop8,bench_sample_rate_pct,100
