@@ -167,7 +167,7 @@ signal layers       no signal wire above Metal5
 =================== ======================================================
 
 The tree stage's log reads ``tree fanout: 0 tree buffers over the limit of
-8 split``. The five hand-off files of the issue's table have exactly its
+8 split``. The five hand-off files of a clean rebuild of 1ea405e made elsewhere have their
 sums again, and all 25 hand-off files of the frozen chip (GDS, netlists,
 LEF, Liberty and SPEF of each corner without its date line, SDC of each mode,
 bonding list) equal run 29's. So do the databases compared: the channel's
