@@ -50,7 +50,7 @@ before the mends (runs 1 to 58 in `runs/index.rst`, and the records in
 | `channel` (release 1.0) | 59 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns, the figures of run 28 | scan 1,737 flops | built; its 12 files equal the list before the mends |
 | `raindrop` (release 1.0) | 59 | SIGNOFF FAIL: 28 pass; `electrical` fails on one pin (304.5 fF against 300 fF at `place8934/X`), `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.63%, DRC and LVS pass | all pass: 4 chains of 3,686 flops, flat timing, smp_clk 1.203 to 1.247 ns (skew 0.044 ns), utilization 52.17%, EM 37.3%, signal layers | built (views, bonding list with package pins); 12 files differ from the list before the mends, which stays |
 | `channel_eco`, `raindrop_eco` (release 1.0) | 59, stopped | not run on the mended RTL | not run | not built |
-| `channel8` (release 1.1) | 60 | not finished at the landing: every check up to `gatesim` passed, with `mutants` running | not run | not built |
+| `channel8` (release 1.1) | 60 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns, the figures of run 45 | not run | not built |
 | `raindrop8` (release 1.1) | 60, stopped | not run: the run stopped in the post-route ECO (routed clean, setup repaired to +0.120 ns) | not run | not built |
 | `channel8_spare` (release 1.2) | 61 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | not run | built; its 12 files equal release 1.2's list before the mends |
 | `raindrop8_spare` (release 1.2) | 61 | not finished at the landing: 13 checks had passed (`electrical`, `slack`, `corners`, `crossings` among them); no verdict | not run | built from a run of the `parasitics` check alone; 25 files listed anew in `runs/release-1.2-base.sha256` |
