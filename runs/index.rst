@@ -71,7 +71,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 58  3fe1263  spare rev. signoff run         +0.241   0.000     +0.070    0        0     run 52's raindrop8_metal signed off again with the gatesim tool row (class 6): SIGNOFF OPEN, 29 pass, gatesim and routing on tool rows; make metal-gates 65 of 65 on each netlist
 59  46bb0e0* channel    sign-off PASS       +0.445   0.000     +0.070    0        0     top-level mends, fresh clone: 28 checks pass, run 28's figures; hand-off files equal the list before the mends
 59  46bb0e0* raindrop   sign-off FAIL       +0.284   0.000     +0.073    0        0     28 pass; electrical: 304.5 fF of 300 at place8934/X; routing tool row; own checks pass (chains of 3,686); E1C revision stopped in its channel edit
-60  0ffba6e  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     top-level mends, fresh clone: 28 checks pass, run 45's figures
+60  46bb0e0  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     top-level mends, fresh clone: 28 checks pass, run 45's figures
 60  0ffba6e  raindrop8  ECO, stopped        +0.120   0.000     --        0        0     first global route -2.383 ns (TNS -74.3); two legalized repair rounds gave +0.021 ns; routed clean; stopped in the post-route ECO's reroute
 61  46bb0e0  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks pass, run 51's figures; channel hand-off equals the list before the mends; new base list written
 61  46bb0e0  spare base sign-off, running   --       --        --        0        0     13 checks passed when the landing came; no verdict

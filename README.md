@@ -32,7 +32,9 @@ table. Each fault has a test that fails before the mend
 each release in a fresh clone with an empty build folder and the folder of
 locked limits beside it: run 59 (release 1.0), run 60 (release 1.1), run 61
 (release 1.2's base) and run 62 (its metal-only revision). Their layout
-stages ran at ca72990. The clones were then brought to 46bb0e0, which
+stages ran at ca72990 (run 60's from its global route on at 0ffba6e, which
+adds the derivative's repair rounds). The clones were then brought to
+46bb0e0, which
 changes no input of a layout stage that had run, and the remaining steps of
 each release's make target ran one by one, every sign-off run starting once
 its level was built. The channels contain none of the changed units, and
