@@ -74,8 +74,8 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 60  46bb0e0  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     top-level mends, fresh clone: 28 checks pass, run 45's figures
 60  0ffba6e  raindrop8  ECO, stopped        +0.120   0.000     --        0        0     first global route -2.383 ns (TNS -74.3); two legalized repair rounds gave +0.021 ns; routed clean; stopped in the post-route ECO's reroute
 61  46bb0e0  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks pass, run 51's figures; channel hand-off equals the list before the mends; new base list written
-61  46bb0e0  spare base sign-off, running   --       --        --        0        0     13 checks passed when the landing came; no verdict
-62  46bb0e0  spare rev. sign-off, running   --       --        --        0        0     spare_g11 left 2 markers, spare_g19 routed the 20 nets clean; 8 checks passed (frozen among them) when the landing came
+61  46bb0e0  spare base sign-off, running   --       --        --        0        0     17 checks passed, routing open on the tool row, when the landing came; no verdict
+62  46bb0e0  spare rev. sign-off, running   --       --        --        0        0     spare_g11 left 2 markers, spare_g19 routed the 20 nets clean; 9 checks passed (frozen, lvs among them) when the landing came
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:

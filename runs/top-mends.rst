@@ -184,8 +184,9 @@ byte. ``make spare-sums`` then wrote the new list.
 ``channel8_spare`` passed sign-off with 28 checks (setup +0.040 ns, hold
 +0.070 ns, IR 0.053%, 11.70 mW), the figures of run 51. The top's sign-off
 run started once the channel's parasitics existed, beside the revision's;
-it had passed 13 checks, among them ``electrical``, ``slack``, ``corners``
-and ``crossings``, when this landing came, and gave no verdict. The base's
+it had passed 17 checks, among them ``electrical``, ``slack``, ``corners``,
+``crossings`` and ``clocks``, with ``routing`` open on the tool row, when
+this landing came, and gave no verdict. The base's
 own checks, its own gate-level runs and the second hand-off comparison were
 not run.
 
@@ -198,6 +199,14 @@ nets over the antenna ratio; the next nearest, ``spare_g19`` (142 um), took
 7 cells and routed the 20 changed nets clean with every other net held.
 
 The revision's final, stream, seal ring and fill steps ran on the routed
-database. Its sign-off run had passed 8 checks, ``frozen`` among them, when
-this landing came, and gave no verdict; its own checks, hand-off and mask
+database. Its sign-off run had passed 9 checks, ``frozen`` and ``lvs`` among
+them, when this landing came, and gave no verdict; its own checks, hand-off and mask
 list were not run.
+
+Continuous integration
+----------------------
+
+``.ci/run`` at fc83eb3 in a fresh clone with an empty home folder, beside
+runs 59 to 62, passed its 11 steps (``bonding`` and ``bonding-test``
+among them; ``revision-mutants`` took 3,312 s of the 58 minutes under that
+load).

@@ -55,8 +55,8 @@ before the mends (runs 1 to 58 in `runs/index.rst`, and the records in
 | `channel8` (release 1.1) | 60 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns, the figures of run 45 | not run | not built |
 | `raindrop8` (release 1.1) | 60, stopped | not run: the run stopped in the post-route ECO (routed clean, setup repaired to +0.120 ns) | not run | not built |
 | `channel8_spare` (release 1.2) | 61 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | not run | built; its 12 files equal release 1.2's list before the mends |
-| `raindrop8_spare` (release 1.2) | 61 | not finished at the landing: 13 checks had passed (`electrical`, `slack`, `corners`, `crossings` among them); no verdict | not run | built from a run of the `parasitics` check alone; 25 files listed anew in `runs/release-1.2-base.sha256` |
-| `raindrop8_metal` (release 1.2) | 62 | not finished at the landing: 8 checks had passed (`frozen` among them); no verdict | not run | not built |
+| `raindrop8_spare` (release 1.2) | 61 | not finished at the landing: 17 checks had passed (`electrical`, `slack`, `corners`, `crossings`, `clocks` among them) and `routing` was open on the tool row; no verdict | not run | built from a run of the `parasitics` check alone; 25 files listed anew in `runs/release-1.2-base.sha256` |
+| `raindrop8_metal` (release 1.2) | 62 | not finished at the landing: 9 checks had passed (`frozen` and `lvs` among them); no verdict | not run | not built |
 
 The runs had to share one machine within this landing, so two were stopped
 before sign-off: release 1.0's E1C revision in its channel edit stage, and
@@ -96,7 +96,9 @@ Open:
 * Two mutants survive at the top of run 59 (`cfg_read_chan[2]` stuck at 0 in
   `raindrop_core.sv`, an inverted `pass_busy && phase == 3'd3` in
   `track_engine.sv`); the check passes with them, and no test was added.
-* CI (`make test`) takes about 25 minutes against the 20 that it aims at.
+* CI (`make test`) takes about 25 minutes on an idle machine against the 20
+  that it aims at. At fc83eb3 in a fresh clone, beside the runs above, its 11
+  steps passed (`bonding` and `bonding-test` among them) in 58 minutes.
 
 ## Release 1.0
 
