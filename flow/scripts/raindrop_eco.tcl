@@ -14,6 +14,37 @@ if {[info exists ::env(CLOSURE_TCL)] && $::env(CLOSURE_TCL) ne ""} {
     source $::env(CLOSURE_TCL)
 }
 
+# capacitance misses that repair leaves
+# on the routed chip repair_design judges a net by its pins (EST-0027: no estimated parasitics),
+# so a driver whose extracted wire takes it over its limit stays as it was: in run 59 place8934/X,
+# a buf_1 on cfg_wdata[41] with 260 fF of wire to channels 4 and 5, read 304.5 fF of 300 at the
+# slow corner before the repair, after it and at sign-off. At the top each such miss gets a
+# buffer beside its driver, as a slew miss does; pad pins are left out for the reason given there.
+# The channels' repair keeps the shared procedure as it is
+proc buffer_cap_misses {block} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {[string match */pad $name]} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [[sta::sta_to_db_pin [get_pins -of_objects $net -filter direction==output]] getInst]
+        set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name eco_cap_buffer_$count
+        puts "eco: [get_full_name $net] buffered beside [$driver getName] for capacitance"
+        incr count
+    }
+    puts "eco: $count capacitance misses buffered"
+}
+rename buffer_slew_misses buffer_slew_misses_alone
+proc buffer_slew_misses {block} {
+    buffer_slew_misses_alone $block
+    buffer_cap_misses $block
+}
+
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
 # capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
