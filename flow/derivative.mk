@@ -28,7 +28,7 @@ derivative-synth: $(DERIVATIVE_TREE)/sources.done
 
 # levels of the derivative
 # the release's targets run in the tree with the derivative's outlines; sign-off runs from here
-DERIVATIVE_MAKE := OUTLINE_TCL=derivative/outline.tcl GRID_TCL=derivative/grid.tcl CLOSURE_TCL=derivative/closure.tcl \
+DERIVATIVE_MAKE := OUTLINE_TCL=derivative/outline.tcl GRID_TCL=derivative/grid.tcl CLOSURE_TCL=derivative/closure.tcl ECO_CLOSURE_TCL=derivative/eco_closure.tcl \
 	GLOBAL_ROUTE_TCL=derivative/global_route.tcl $(MAKE) -C $(DERIVATIVE_TREE)
 DERIVATIVE_CHECKS := CHANNEL_SIGNOFF=$(CURDIR)/build/signoff/channel8 RAINDROP_SIGNOFF=$(CURDIR)/build/signoff/raindrop8 \
 	CHANNEL_SIGNOFF_DIR=$(CURDIR)/build/signoff/channel8 RAINDROP_SIGNOFF_DIR=$(CURDIR)/build/signoff/raindrop8

@@ -108,12 +108,14 @@ $(RAINDROP_DIR)/6_route.odb: $(RAINDROP_DIR)/route.stamp
 # last repair on the routed chip, with its extracted parasitics
 $(RAINDROP_DIR)/eco.stamp: content-stamps $(RAINDROP_DIR)/6_route.odb $(CHANNEL_LIB) $(CHANNEL_FAST_LIB) \
 		constraints/raindrop_func.sdc $(RAINDROP_TCL) flow/scripts/raindrop_corners.tcl \
-		flow/scripts/raindrop_extract.tcl flow/scripts/eco.tcl flow/scripts/raindrop_eco.tcl $(CLOSURE_TCL)
+		flow/scripts/raindrop_extract.tcl flow/scripts/eco.tcl flow/scripts/raindrop_eco.tcl $(CLOSURE_TCL) $(ECO_CLOSURE_TCL)
 	$(stamp)
 
+# a derivative may give the ECO closure parameters of its own (ECO_CLOSURE_TCL), which read the
+# chip's own and are read in their place by this stage alone
 $(RAINDROP_DIR)/7_eco.odb: $(RAINDROP_DIR)/eco.stamp
 	$(call run_openroad,flow/scripts/raindrop_extract.tcl,$(RAINDROP_DIR)/extract.log,STAGE=6_route)
-	$(call run_openroad,flow/scripts/raindrop_eco.tcl,$(RAINDROP_DIR)/eco.log)
+	$(call run_openroad,flow/scripts/raindrop_eco.tcl,$(RAINDROP_DIR)/eco.log,$(if $(ECO_CLOSURE_TCL),CLOSURE_TCL=$(ECO_CLOSURE_TCL)))
 	@grep -E "^(worst slack|tns|eco:)" $(RAINDROP_DIR)/eco.log
 
 # final database, netlist and placed view; the gds, seal ring and fill follow in finish.mk

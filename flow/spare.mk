@@ -43,7 +43,7 @@ $(METAL_TREE)/sources.done: $(METAL_TREE)/sources.stamp
 # the base's openroad stages run on 8 threads, a count that stays with the base so that a clean
 # build repeats its layout
 SPARE_OPENROAD := openroad -no_init -exit -threads 8
-SPARE_MAKE := OPENROAD="$(SPARE_OPENROAD)" OUTLINE_TCL=spare/outline.tcl GRID_TCL=spare/grid.tcl CLOSURE_TCL=spare/closure.tcl \
+SPARE_MAKE := OPENROAD="$(SPARE_OPENROAD)" OUTLINE_TCL=spare/outline.tcl GRID_TCL=spare/grid.tcl CLOSURE_TCL=spare/closure.tcl ECO_CLOSURE_TCL=spare/eco_closure.tcl \
 	GRID_SOURCES=derivative/grid.tcl CLOSURE_SOURCES=derivative/closure.tcl $(MAKE) -C $(SPARE_TREE)
 
 # files that a grid or closure file sources, so that the stamps of the stages that read it follow them
