@@ -16,11 +16,9 @@ if {[info exists ::env(CLOSURE_TCL)] && $::env(CLOSURE_TCL) ne ""} {
 
 # capacitance misses that repair leaves
 # on the routed chip repair_design judges a net by its pins (EST-0027: no estimated parasitics),
-# so a driver whose extracted wire takes it over its limit stays as it was: in run 59 place8934/X,
-# a buf_1 on cfg_wdata[41] with 260 fF of wire to channels 4 and 5, read 304.5 fF of 300 at the
-# slow corner before the repair, after it and at sign-off. At the top each such miss gets a
-# buffer beside its driver, as a slew miss does; pad pins are left out for the reason given there.
-# The channels' repair keeps the shared procedure as it is
+# so a driver whose extracted wire takes it over its limit stays as it was. At the top each such
+# miss gets a buffer beside its driver, as a slew miss does, and pad pins are left out for the
+# reason given there. The channels' repair keeps the shared procedure as it is
 proc buffer_cap_misses {block} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators
