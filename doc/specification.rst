@@ -742,9 +742,11 @@ Closure margin
 
 A metal-only revision can neither resize a driver nor add a buffer where its
 taps load a net. The base's top therefore closes with about 0.1 ns of setup
-slack beyond the uncertainties of the timing budgets (the post-route repair
-works to that margin) and its hold repair works to 0.06 ns, for about 0.05 ns
-at sign-off.
+slack beyond the uncertainties of the timing budgets, and its hold repair
+works to 0.06 ns, for about 0.05 ns at sign-off. The post-route repair works
+to 0.3 ns of setup slack, because it times the nets of the cells that it
+changes without wires, and those nets come back slower once they are
+rerouted and extracted.
 
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
