@@ -10,6 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # closure parameters of a derivative, in the file that CLOSURE_TCL names; release 1.0 repairs
 # setup to no margin
 set eco_setup_margin 0.0
+set eco_sram_slew_margin 0.0
 if {[info exists ::env(CLOSURE_TCL)] && $::env(CLOSURE_TCL) ne ""} {
     source $::env(CLOSURE_TCL)
 }
@@ -37,10 +38,52 @@ proc buffer_cap_misses {block} {
     }
     puts "eco: $count capacitance misses buffered"
 }
+
+# sram inputs near their slew limit
+# the final route also moves the wires of nets beside the ones that it reroutes, so an sram
+# input close to its own Liberty limit, far below the cells', can end over it. Where a chip gives
+# a margin, every sram input above that share of the limit gets a buffer beside its driver, as
+# a miss does. The limit is held on the whole design for the report, and lifted after it
+proc sram_slew_limit {} {
+    set handle [open $::sram_dir/lib/${::loop_sram_master}_slow_1p08V_125C.lib]
+    set text [read $handle]
+    close $handle
+    set limits [lmap {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text] {set value}]
+    return [tcl::mathfunc::min {*}$limits]
+}
+
+proc buffer_sram_slew_margin {block margin} {
+    if {$margin <= 0.0} return
+    set limit [expr {(1.0 - $margin) * [sram_slew_limit]}]
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition 100.0 [current_design]
+
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {[llength [get_pins -quiet $name]] == 0} continue
+        set load [sta::sta_to_db_pin [get_pins $name]]
+        if {![string match RM_IHPSG13* [[[$load getInst] getMaster] getName]]} continue
+        if {[$load getIoType] ne "INPUT" || [string match *CLK [[$load getMTerm] getName]]} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [[sta::sta_to_db_pin [get_pins -of_objects $net -filter direction==output]] getInst]
+        set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name eco_sram_buffer_$count
+        puts "eco: [get_full_name $net] buffered beside [$driver getName] for $name above [format %.4f $limit] ns"
+        incr count
+    }
+    puts "eco: $count sram inputs buffered within the slew margin"
+}
+
 rename buffer_slew_misses buffer_slew_misses_alone
 proc buffer_slew_misses {block} {
     buffer_slew_misses_alone $block
     buffer_cap_misses $block
+    buffer_sram_slew_margin $block $::eco_sram_slew_margin
 }
 
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
