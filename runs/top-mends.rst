@@ -8,7 +8,11 @@ once (commits 4931a22 and ca72990), and every chip was laid out again from
 synthesis: release 1.0's frozen chip with its E1C revision (run 59), the
 eight-channel chip of release 1.1 (run 60) and release 1.2's spare base and
 its metal-only revision (runs 61 and 62). The channel partitions hold none
-of the changed units, and their layouts came out as before.
+of the changed units, and their layouts came out as before. Those runs left
+a capacitance miss at the frozen top and setup misses after the
+eight-channel chips' post-route ECO, which the ECO now mends (commits
+f2e5de7 and bf07411). Runs 63 to 66 ran them and were cut off; runs 67 to
+70 built every release again from an empty build folder at c278002.
 
 Faults and mends
 ----------------
@@ -116,12 +120,7 @@ the slow corner:
 
 ``place8934`` is a ``buf_1`` that drives ``cfg_wdata[41]`` to channels 4 and
 5, beside the two channel-input diodes of the global-route stage. The
-post-route ECO repairs capacitance with a 10% margin on the flow's nominal
-extraction, while sign-off's slow corner takes the wires at 1.12 times that
-capacitance, so a net just under the margin in the flow can end over the
-limit; the flow's own figure for this net was not read. The mend (a margin
-that covers the factor, or a sized driver by an ECO on the routed database)
-and the run after it are not done; the row stands in ``signoff/pending``.
+section on the post-route ECO below gives the cause and the mend.
 
 The own checks passed: one channel chain of 1,737 flip-flops and four top
 chains of 3,686 shifted; flat timing over the six channel copies at
@@ -139,8 +138,7 @@ added for them in this run.
 
 The E1C revision was stopped in its channel edit stage, whose route stood
 at 4 markers after 9 iterations, so that runs 61 and 62 could finish their
-sign-off runs within the landing. It keeps the frozen top layout, so the
-capacitance miss applies to it as well.
+sign-off runs within the landing.
 
 Run 60, release 1.1
 ~~~~~~~~~~~~~~~~~~~
