@@ -76,6 +76,20 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 61  46bb0e0  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks pass, run 51's figures; channel hand-off equals the list before the mends; new base list written
 61  46bb0e0  spare base sign-off, running   --       --        --        0        0     17 checks passed, routing open on the tool row, when the landing came; no verdict
 62  46bb0e0  spare rev. sign-off, running   --       --        --        0        0     spare_g11 left 2 markers, spare_g19 routed the 20 nets clean; 9 checks passed (frozen, lvs among them) when the landing came
+63  f2e5de7  all        ECO, cut off        +0.284   0.000     --        0        0     frozen chip's ECO buffered net8966 and net8934 for capacitance (final +0.284 ns); E1C channel edit routed clean; cut off with the machine before any sign-off run ended, build lost
+64  bf07411  raindrop8  ECO, cut off        +0.252   0.000     --        0        0     first ECO at f2e5de7: +0.120 ns, then -0.016 ns in the final extraction at dmp_rdata[22]; with the 0.25 ns margin +0.252 ns in the ECO; cut off, build lost
+65  bf07411  spare base ECO, cut off        +0.285   0.000     --        0        0     first ECO: +0.140 ns, then -0.024 ns in the final extraction; with the 0.3 ns margin +0.285 ns in the ECO, net9421 buffered for capacitance; cut off, build lost
+66  bf07411  spare rev. not reached         --       --        --        --       --    the revision on run 65's base did not start before the cut
+67  c278002  channel    sign-off PASS       +0.445   0.000     +0.070    0        0     empty build, fresh clone: 28 checks, run 59's figures; hand-off files equal the list before the mends
+67  c278002  raindrop   sign-off OPEN       +0.284   0.000     +0.073    0        0     29 pass, routing on the tool row; ECO buffered net8966 and net8934 for capacitance; own checks pass; hand-off list written
+67  c278002  E1C chan   sign-off PASS       +0.057   0.000     +0.068    0        0     30 checks (frozen, goals among them); edit added 516 cells and routed clean, repair rerouted 22 nets
+67  c278002  E1C top    sign-off OPEN       +0.284   0.000     +0.073    0        0     30 pass (frozen, goals), routing on the tool row; 6 channels take the revised abstract; own checks pass; hand-off list written
+68  c278002  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     28 checks, run 60's figures
+68  c278002  raindrop8  sign-off, stopped   --       --        --        0        0     electrical: u_loop_sram A_DIN[58] 0.5953 ns of 0.5952 (slow, both modes) after the ECO's route lengthened its wire; stopped after 12 checks, slack among them
+68  21c8adb  raindrop8  sign-off OPEN       +0.193   0.000     +0.066    0        0     from the ECO with a 10% slew margin at the engine SRAMs' inputs (net8168 buffered); 29 pass, routing on the tool row; own checks pass; hand-off list written
+69  c278002  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks, run 61's figures; channel hand-off equals the list before the mends
+69  c278002  spare base sign-off OPEN       +0.113   0.000     +0.074    0        0     29 pass, routing on the tool row; ECO buffered net9421 for capacitance; flat timing fails -0.600 ns (scan_in[1], func slow); gates 69 of 69; list written
+70  c278002  spare rev. sign-off OPEN       +0.114   0.000     +0.074    0        0     spare_g11 2 markers, spare_g19 clean; 29 pass (frozen); routing and gatesim (seed 3, class 6) on tool rows; flat timing as the base; masks metal and via only
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -93,4 +107,4 @@ Records:
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
 * :doc:`derivative`: the eight-channel derivative, runs 30 to 46.
 * :doc:`spare`: release 1.2, the spare base and its metal-only revision, runs 48 to 58.
-* :doc:`top-mends`: the top-level mends of every release and their tests, runs 59 to 62.
+* :doc:`top-mends`: the top-level mends of every release, their tests and the post-route ECO mends, runs 59 to 70.

@@ -63,80 +63,80 @@ channel_eco,wire_length_um,665232
 raindrop,bench_cycles,254320
 raindrop,bench_fifo_overflows,0
 raindrop,bench_sample_rate_pct,100
-raindrop,cell_area_um2,545897
+raindrop,cell_area_um2,545920
 raindrop,core_area_um2,3.48487e+06
 raindrop,die_area_um2,6.64608e+06
 raindrop,excepted_endpoints,6407
 raindrop,exceptions,28
-raindrop,hold_slack_ns,0.0725
+raindrop,hold_slack_ns,0.072632
 raindrop,max_delays_ns,54.284
 raindrop,period_ns,7.142
-raindrop,power_mw,116.939
-raindrop,setup_slack_ns,0.28386
+raindrop,power_mw,116.937
+raindrop,setup_slack_ns,0.283816
 raindrop,synth_cells,25919
 raindrop,timed_endpoints,24348
-raindrop,wire_length_um,2.35832e+06
+raindrop,wire_length_um,2.35756e+06
 raindrop8,bench_cycles,321904
 raindrop8,bench_fifo_overflows,0
 raindrop8,bench_sample_rate_pct,100
-raindrop8,cell_area_um2,553786
+raindrop8,cell_area_um2,553697
 raindrop8,core_area_um2,4.43056e+06
 raindrop8,die_area_um2,7.92986e+06
-raindrop8,excepted_endpoints,6510
+raindrop8,excepted_endpoints,6455
 raindrop8,exceptions,28
-raindrop8,hold_slack_ns,0.024461
+raindrop8,hold_slack_ns,0.066343
 raindrop8,max_delays_ns,54.284
 raindrop8,period_ns,7.142
-raindrop8,power_mw,141.948
-raindrop8,setup_slack_ns,0.033787
-raindrop8,synth_cells,26077
-raindrop8,timed_endpoints,24828
-raindrop8,wire_length_um,2.64532e+06
+raindrop8,power_mw,141.929
+raindrop8,setup_slack_ns,0.193316
+raindrop8,synth_cells,25979
+raindrop8,timed_endpoints,24810
+raindrop8,wire_length_um,2.63007e+06
 raindrop8_metal,bench_cycles,321904
 raindrop8_metal,bench_fifo_overflows,0
 raindrop8_metal,bench_sample_rate_pct,100
-raindrop8_metal,cell_area_um2,559775
+raindrop8_metal,cell_area_um2,560274
 raindrop8_metal,core_area_um2,4.48084e+06
 raindrop8_metal,die_area_um2,7.99193e+06
-raindrop8_metal,excepted_endpoints,6545
+raindrop8_metal,excepted_endpoints,6441
 raindrop8_metal,exceptions,28
-raindrop8_metal,hold_slack_ns,0.070046
+raindrop8_metal,hold_slack_ns,0.073632
 raindrop8_metal,max_delays_ns,54.284
 raindrop8_metal,period_ns,7.142
-raindrop8_metal,power_mw,143.773
-raindrop8_metal,setup_slack_ns,0.240871
-raindrop8_metal,synth_cells,26026
-raindrop8_metal,timed_endpoints,24945
-raindrop8_metal,wire_length_um,2.62822e+06
+raindrop8_metal,power_mw,143.822
+raindrop8_metal,setup_slack_ns,0.114267
+raindrop8_metal,synth_cells,25970
+raindrop8_metal,timed_endpoints,24903
+raindrop8_metal,wire_length_um,2.63624e+06
 raindrop8_spare,bench_cycles,321904
 raindrop8_spare,bench_fifo_overflows,0
 raindrop8_spare,bench_sample_rate_pct,100
-raindrop8_spare,cell_area_um2,559775
+raindrop8_spare,cell_area_um2,560274
 raindrop8_spare,core_area_um2,4.48084e+06
 raindrop8_spare,die_area_um2,7.99193e+06
-raindrop8_spare,excepted_endpoints,6543
+raindrop8_spare,excepted_endpoints,6439
 raindrop8_spare,exceptions,28
-raindrop8_spare,hold_slack_ns,0.068762
+raindrop8_spare,hold_slack_ns,0.073632
 raindrop8_spare,max_delays_ns,54.284
 raindrop8_spare,period_ns,7.142
-raindrop8_spare,power_mw,143.771
-raindrop8_spare,setup_slack_ns,0.240871
-raindrop8_spare,synth_cells,26077
-raindrop8_spare,timed_endpoints,24941
-raindrop8_spare,wire_length_um,2.62646e+06
+raindrop8_spare,power_mw,143.822
+raindrop8_spare,setup_slack_ns,0.112984
+raindrop8_spare,synth_cells,25979
+raindrop8_spare,timed_endpoints,24899
+raindrop8_spare,wire_length_um,2.635e+06
 raindrop_eco,bench_cycles,254320
 raindrop_eco,bench_fifo_overflows,0
 raindrop_eco,bench_sample_rate_pct,100
-raindrop_eco,cell_area_um2,544930
+raindrop_eco,cell_area_um2,545920
 raindrop_eco,core_area_um2,3.48487e+06
 raindrop_eco,die_area_um2,6.64608e+06
-raindrop_eco,excepted_endpoints,6448
+raindrop_eco,excepted_endpoints,6407
 raindrop_eco,exceptions,28
-raindrop_eco,hold_slack_ns,0.05371
+raindrop_eco,hold_slack_ns,0.072632
 raindrop_eco,max_delays_ns,54.284
 raindrop_eco,period_ns,7.142
-raindrop_eco,power_mw,120.344
-raindrop_eco,setup_slack_ns,0.047737
-raindrop_eco,synth_cells,26001
-raindrop_eco,timed_endpoints,24358
-raindrop_eco,wire_length_um,2.35297e+06
+raindrop_eco,power_mw,119.539
+raindrop_eco,setup_slack_ns,0.283816
+raindrop_eco,synth_cells,25919
+raindrop_eco,timed_endpoints,24348
+raindrop_eco,wire_length_um,2.35756e+06

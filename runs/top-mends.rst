@@ -201,10 +201,204 @@ database. Its sign-off run had passed 9 checks, ``frozen`` and ``lvs`` among
 them, when this landing came, and gave no verdict; its own checks, hand-off and mask
 list were not run.
 
+Post-route ECO: capacitance and setup
+-------------------------------------
+
+Capacitance
+~~~~~~~~~~~
+
+Run 59's record first put the miss at ``place8934/X`` down to the ECO's 10%
+repair margin against a slow corner that takes the wires at 1.12 times the
+flow's extraction. That was wrong. The flow's slow SPEF already carries the
+factor: the net's wire reads 260.0 fF in the flow's extraction and in
+sign-off's alike, and the two channel pins (21.1 fF each) and the two
+diodes bring the load to 304.5 fF. The miss came from the repair itself.
+On the routed chip ``repair_design`` has no estimated parasitics
+(``EST-0027``), so it judges each net by its pins and leaves a driver that
+only its extracted wire takes over the limit as it was.
+
+The top's ECO (``flow/scripts/raindrop_eco.tcl``, commit f2e5de7) now reads
+the capacitance misses left after ``repair_design`` and puts a
+``sg13g2_buf_4`` beside each driver, as it already did for slew misses, pad
+pins left out. Run 67's frozen chip shows the mechanism:
+
+::
+
+    [INFO RSZ-0036] Found 12 capacitance violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 15 nets.
+    eco: net8966 buffered beside place8966 for capacitance
+    eco: net8934 buffered beside place8934 for capacitance
+    eco: 2 capacitance misses buffered
+    eco: 10 cells changed, 20 nets rerouted
+
+The spare base's ECO buffered one net in the same way (``net9421``), and
+the eight-channel chip's none.
+
+Setup margin of the eight-channel chips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO times the nets of the cells that it changes without wires until
+the final extraction, so a resized driver's rerouted net comes back slower
+than the repair read it. With the cap mend in place, runs 64 and 65
+repaired the eight-channel chip and the spare base to +0.120 and
++0.140 ns, and the extracted finals read -0.016 and -0.024 ns at
+``u_core.dmp_rdata[22]``, behind an ``a22oi_1`` that has no larger size and
+a hold delay cell on its D input. Each chip's ECO now reads a closure file
+of its own (``derivative/eco_closure.tcl``, 0.25 ns, and
+``spare/eco_closure.tcl``, 0.3 ns, commit bf07411); release 1.0's ECO
+repairs to no margin as before, and its stamp did not change.
+
+=================================== ============ ============ ============
+post-route ECO                      frozen chip  raindrop8    spare base
+=================================== ============ ============ ============
+setup margin (ns)                   0            0.25         0.3
+slow setup before the ECO (ns)      +0.281       -1.531       -0.697
+cells changed, nets rerouted        10, 20       44, 84       39, 85
+capacitance misses buffered         2            0            1
+final slow setup, flow (ns)         +0.284       +0.192       +0.113
+final fast hold, flow (ns)          +0.070       +0.059       +0.073
+=================================== ============ ============ ============
+
+Runs 63 to 66
+-------------
+
+Runs 63 (release 1.0 with its E1C revision), 64 (release 1.1), 65
+(release 1.2's base) and 66 (its metal-only revision) ran the ECO mends on
+the databases of runs 59 to 62, in the same clones. The frozen chip's ECO
+buffered ``net8966`` and ``net8934`` and read +0.284 ns in the final
+extraction, and the E1C revision's channel edit routed clean. The runs
+were cut off with the machine before any sign-off run had ended, and their
+build folders were lost, so none of them counts; their ECO figures are
+those that runs 67 to 69 then gave again from scratch.
+
+Runs 67 to 70
+-------------
+
+Each release was built again at c278002 in a fresh clone with an empty
+build folder and the folder of locked limits beside it, the three clones
+side by side: run 67 (``make signoff``), run 68 (``make derivative``) and
+run 69 (``make spare``), then run 70 (``make metal``) in run 69's clone. The
+steps and their order are the targets'; each sign-off run started once its
+level was built, as before. Every layout stage up to the post-route ECO
+gave the figures of runs 59 to 61 again (the frozen chip's global route
++0.025 ns after 16 rebuffer cells were taken out, the eight-channel chip's
++0.021 ns after 55, the base's -0.045 ns), and the ECOs those of runs 63 to
+65.
+
+=========================== ============================== ============================== ==============================
+item                        ``raindrop`` (run 67)          ``raindrop8`` (run 68)         ``raindrop8_spare`` (run 69)
+=========================== ============================== ============================== ==============================
+sign-off                    SIGNOFF OPEN: 29 pass,         SIGNOFF OPEN: 29 pass,         SIGNOFF OPEN: 29 pass,
+                            ``routing`` (tool row)         ``routing`` (tool row)         ``routing`` (tool row)
+setup, slow corner          +0.284 ns                      +0.193 ns                      +0.113 ns
+hold, worst corner          +0.073 ns (fast)               +0.066 ns (fast)               +0.074 ns (fast)
+static IR drop              0.628%                         0.837%                         0.755%
+power, workload (typical)   116.9 mW                       141.9 mW                       143.8 mW
+mutants                     96.7%, 2 survivors             100%                           100%
+flat timing (own check)     pass (+0.284 ns)               pass (+0.082 ns)               fails: -0.600 ns (func, slow)
+electromigration (own)      37.3% of the limit             41.2% of the limit                       47.0% of the limit
+gate-level runs (own)       --                             --                             69 of 69 on each netlist
+=========================== ============================== ============================== ==============================
+
+The channels' runs gave SIGNOFF PASS with 28 checks and the figures of
+runs 59 to 61: ``channel`` +0.445 ns setup and +0.070 ns hold,
+``channel8`` +0.086 and +0.078 ns, ``channel8_spare`` +0.040 and
++0.070 ns.
+
+Run 68's first sign-off run failed ``electrical`` on one pin at the slow
+corner, in both modes:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_track_engine.u_loop_sram.u_macro/A_DIN[58] 0.5953 ns (at most 0.5952)
+
+The pin's driver, ``place8168`` (``buf_1``), was not changed by the ECO,
+but the ECO's detailed route moved its wire beside the rerouted nets: the
+wire went from 61.9 to 66.5 fF and the slew at the SRAM input from 0.557 to
+0.595 ns. The run was stopped after 12 checks had passed (``slack`` among
+them), and the ECO was given a slew margin at the engine SRAMs' inputs
+(commit 21c8adb): on the eight-channel chip, each SRAM input above 90% of
+its Liberty limit gets a buffer beside its driver, as a miss does. The
+other chips keep no margin, so their ECO takes the same path as at
+c278002. Run 68 then went on from its ECO: the margin buffered ``net8168``
+alone (45 cells changed, 86 nets rerouted), the final extraction read
++0.193 ns and no SRAM input within 5% of its limit.
+
+The E1C revision (``channel_eco``, ``raindrop_eco``) ran its edit on run
+67's frozen channel: 516 cells added and routed with 188 frozen nets
+rerouted, to 0 markers; the repair buffered two nets and rerouted 22. The
+channel passed sign-off with 30 checks (setup +0.057 ns, hold +0.068 ns),
+``frozen`` and ``goals`` among them, and the revised chip, which keeps the
+frozen top layout, gave SIGNOFF OPEN with 30 checks passed and ``routing``
+open on the tool row. The revision's own checks passed (chains of 3,686 to
+3,792 flip-flops, flat timing +0.057 ns).
+
+The hand-offs were compared with the lists before the mends, then listed
+anew. Release 1.0 differs in the 12 top files of each chip and release 1.1
+in the top's 12, while every channel's 12 files are equal byte for byte;
+release 1.2's base differs in 9 of the top's files from the list of run
+61. ``make handoff-sums``,
+``make derivative-sums`` and ``make spare-sums`` wrote the new lists.
+
+Run 70 took the revision on run 69's base. As in run 62, ``spare_g11``
+left 2 route markers and ``spare_g19`` took 7 cells and routed the 20
+changed nets clean. Sign-off gave SIGNOFF OPEN with 29 checks passed,
+``frozen`` among them, and two tool rows open: ``routing`` and ``gatesim``,
+whose seed 3 failed ``workload`` in the class 6 way (channel 6's
+``EPOCH_COUNT`` 14,495 against the model's 52), found first by a run of
+that check alone so that the row could stand before the full run. ``make
+metal-gates`` passed 65 of 65 runs on each netlist, and the mask list
+found only Metal1 to Metal5 and Via1 to Via4 changed.
+
+Flat timing of the base and of the revision fails in functional mode at
+the slow corner, on one path:
+
+::
+
+    u_core.u_chan[1].u_channel/cfg_wdata_q[0]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)   26.77   27.37   -0.60 (VIOLATED)
+
+The path starts at ``scan_in[1]``, which the functional SDC bounds to
+27.142 ns with ``-ignore_clock_latency`` (the tester's 20 ns and one core
+period). The top's hold repair put four ``dlygate4sd3_1`` cells on the pad's
+net, 5.2 ns at the slow corner, and the channel adds 1.04 ns of its own.
+Sign-off's ``slack`` passes the path, because it times the channel by its
+Liberty view, whose setup arc at ``scan_in`` is -0.677 ns: the view already
+takes the channel's own clock insertion off, which the bound leaves out
+when the channel is timed flat. The same path in shift mode passes flat
+(+4.915 ns). The miss was not mended in this landing and stands in
+``signoff/pending``; run 51's base passed the same check before the mends.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants survive the top's ``mutants`` check, as in run 59. Neither
+changes what is seen at the chip's ports, by the arguments below, which rest
+on reading the RTL and on bench runs; no formal proof of either was made,
+and no test was added, since none can tell them apart from the design.
+
+=========================================== ==================================================================
+mutant                                      why the ports cannot show it
+=========================================== ==================================================================
+``raindrop_core.sv`` line 467,              the mutation lies in the copy of the loop for channel 2 alone, so
+``cfg_read_chan[2]`` stuck at 0              that copy also matches window index 6. A six-channel chip has no
+                                            channel 6: ``host_if`` answers a window past the last channel
+                                            without a channel access, so ``cfg_return`` is never read for it.
+                                            The ``registers`` run writes distinct values to every register of
+                                            every channel and fails (89 errors) with bit 2 held at 0 in every
+                                            copy of the loop
+``track_engine.sv`` line 292, inverted      ``gain_word`` changes only at the end of phase 4, and ``code_gains``
+``pass_busy && phase == 3'd3``              is read only in phases 4 and 5, which a pass always enters from
+                                            phases 2 and 3. Loaded in every other cycle, ``code_gains`` holds
+                                            the same value in those phases as when loaded in phase 3 alone. The
+                                            ``workload`` and ``track`` runs with different code gains pass with
+                                            it; a capture one phase late fails ``track`` (26 errors). Sign-off's
+                                            own equivalence attempt on this mutant timed out
+=========================================== ==================================================================
+
 Continuous integration
 ----------------------
 
-``.ci/run`` at fc83eb3 in a fresh clone with an empty home folder, beside
-runs 59 to 62, passed its 11 steps (``bonding`` and ``bonding-test``
-among them; ``revision-mutants`` took 3,312 s of the 58 minutes under that
-load).
+``.ci/run`` at c278002 in a fresh clone with an empty home folder, beside
+runs 67 to 70 and at a lower priority, passed its 11 steps in 47 minutes
+(``mutants`` 1,723 s, ``revision-mutants`` 2,911 s). At fc83eb3, beside
+runs 59 to 62, it had passed in 58 minutes.

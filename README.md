@@ -12,7 +12,7 @@ and two 64x64 engine memories) and a 56-pad ring.
 
 ![frozen chip, routed](runs/raindrop_routed.png)
 
-The picture is release 1.0's frozen chip from run 59, routed, sealed and
+The picture is release 1.0's frozen chip from run 67, routed, sealed and
 filled (six channels as hardened blocks, the two engine SRAMs in the spine,
 the 56-pad ring), reduced in size.
 
@@ -28,77 +28,80 @@ every chip shares (`obs_engine`, `smp_frontend`, `reset_ctrl`), and the
 floorplan now places the pads in the order of the specification's pinout
 table; the bonding list carries each package pin and is checked against that
 table. Each fault has a test that fails before the mend
-(`runs/top-mends.rst`). Every chip was then laid out again from synthesis,
-each release in a fresh clone with an empty build folder and the folder of
-locked limits beside it: run 59 (release 1.0), run 60 (release 1.1), run 61
-(release 1.2's base) and run 62 (its metal-only revision). Their layout
-stages ran at ca72990 (run 60's from its global route on at 0ffba6e, which
-adds the derivative's repair rounds). The clones were then brought to
-46bb0e0, which
-changes no input of a layout stage that had run, and the remaining steps of
-each release's make target ran one by one, every sign-off run starting once
-its level was built. The channels contain none of the changed units, and
-the hand-off files of `channel` and `channel8_spare` equal those of the
-channels before the mends.
+(`runs/top-mends.rst`). The top's post-route ECO now also buffers the
+capacitance misses that the extracted wires leave, and the eight-channel
+chips repair setup with a margin for the nets that the ECO reroutes.
 
-Figures in this file come from runs 59 to 62. The layouts and sign-off runs
-before the mends (runs 1 to 58 in `runs/index.rst`, and the records in
-`runs/`) no longer describe the RTL.
+Every chip was then built again from an empty build folder, each release in
+a fresh clone with the folder of locked limits beside it, at c278002: run
+67 (release 1.0 with its E1C revision), run 68 (release 1.1), run 69
+(release 1.2's base) and run 70 (its metal-only revision). Run 68's chip
+went on from its post-route ECO at 21c8adb, which gives the eight-channel
+chip a slew margin at the engine SRAMs' inputs, after its first sign-off
+run found one of them 0.1 ps over its limit. The other chips take no such
+margin, so their ECO runs the same at 21c8adb as at c278002; a rebuild at
+the landing commit runs their ECO stage again, since its script changed,
+and that rebuild was not run. Later commits change documents, records,
+pending rows and the hand-off lists only; the specification is also read by
+the bonding step, whose list came out the same with it (tried on run 67). Figures in this file come from
+runs 67 to 70; runs 1 to 66 in `runs/index.rst` and the records in `runs/`
+describe earlier states.
 
-**The design is not signed off.**
+**The design is not signed off.** No top level gives SIGNOFF PASS, since
+`routing` stays open on the tool row below, and the own checks miss as
+listed.
 
 | chip | run | sign-off | own checks | hand-off |
 |---|---|---|---|---|
-| `channel` (release 1.0) | 59 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns, the figures of run 28 | scan 1,737 flops | built; its 12 files equal the list before the mends |
-| `raindrop` (release 1.0) | 59 | SIGNOFF FAIL: 28 pass; `electrical` fails on one pin (304.5 fF against 300 fF at `place8934/X`), `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.63%, DRC and LVS pass | all pass: 4 chains of 3,686 flops, flat timing, smp_clk 1.203 to 1.247 ns (skew 0.044 ns), utilization 52.17%, EM 37.3%, signal layers | built (views, bonding list with package pins); 12 files differ from the list before the mends, which stays |
-| `channel_eco`, `raindrop_eco` (release 1.0) | 59, stopped | not run on the mended RTL | not run | not built |
-| `channel8` (release 1.1) | 60 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns, the figures of run 45 | not run | not built |
-| `raindrop8` (release 1.1) | 60, stopped | not run: the run stopped in the post-route ECO (routed clean, setup repaired to +0.120 ns) | not run | not built |
-| `channel8_spare` (release 1.2) | 61 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | not run | built; its 12 files equal release 1.2's list before the mends |
-| `raindrop8_spare` (release 1.2) | 61 | not finished at the landing: 17 checks had passed (`electrical`, `slack`, `corners`, `crossings`, `clocks` among them) and `routing` was open on the tool row; no verdict | not run | built from a run of the `parasitics` check alone; 25 files listed anew in `runs/release-1.2-base.sha256` |
-| `raindrop8_metal` (release 1.2) | 62 | not finished at the landing: 9 checks had passed (`frozen` and `lvs` among them); no verdict | not run | not built |
-
-The runs had to share one machine within this landing, so two were stopped
-before sign-off: release 1.0's E1C revision in its channel edit stage, and
-release 1.1's chip in its post-route ECO stage. Neither is signed off on the
-mended RTL.
+| `channel` (release 1.0) | 67 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns | scan, 1 chain of 1,737 flops | built; its 12 files equal the list before the mends |
+| `raindrop` (release 1.0) | 67 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.63%, 116.9 mW, DRC and LVS pass | all pass: 4 chains of 3,686 flops, flat timing (setup +0.284 ns, hold +0.064 ns), smp_clk 1.203 to 1.247 ns (skew 0.044 ns), utilization 52.17%, EM 37.3%, signal layers | built, with the bonding list; `runs/release-1.0.sha256` written from it |
+| `channel_eco` (release 1.0) | 67 | SIGNOFF PASS, 30 checks (`frozen`, `goals` among them); setup +0.057 ns, hold +0.068 ns | scan, 1 chain of 1,790 flops | built; equal to the list before the mends |
+| `raindrop_eco` (release 1.0) | 67 | SIGNOFF OPEN: 30 pass, `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.64% | all pass: chains of 3,686 to 3,792 flops, flat timing (setup +0.057 ns), EM 38.2% | built |
+| `channel8` (release 1.1) | 68 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns | scan, 1 chain of 1,790 flops | built; its 12 files equal the list before the mends |
+| `raindrop8` (release 1.1) | 68 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.193 ns, hold +0.066 ns, IR 0.84%, 141.9 mW | all pass: 4 chains of 4,663 to 4,665 flops, flat timing (setup +0.082 ns, hold +0.066 ns), smp_clk 1.136 to 1.307 ns (skew 0.171 ns), utilization 51.93%, EM 41.2%, signal layers | built; `runs/release-1.1.sha256` written from it (the top's 12 files new) |
+| `channel8_spare` (release 1.2) | 69 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | scan, 1 chain of 1,806 flops | built; its 12 files equal release 1.2's list before the mends |
+| `raindrop8_spare` (release 1.2) | 69 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.113 ns, hold +0.074 ns, IR 0.76%, 143.8 mW | flat timing fails in functional mode at the slow corner (-0.600 ns, below); the rest pass: 4 chains of 4,707 to 4,709 flops, smp_clk skew 0.174 ns, utilization 51.97%, EM 47.0%; gate-level runs 69 of 69 on each netlist | built; 25 files listed in `runs/release-1.2-base.sha256` (9 of the top's new) |
+| `raindrop8_metal` (release 1.2) | 70 | SIGNOFF OPEN: 29 pass (`frozen` among them), `routing` and `gatesim` open on tool rows; setup +0.114 ns, hold +0.074 ns | flat timing fails as the base's; the rest pass; gate-level runs 65 of 65 on each netlist | built; mask list: only Metal1 to Metal5 and Via1 to Via4 differ from the base |
 
 Open:
 
-* `raindrop:electrical` (release 1.0's frozen chip, run 59): one pin over
-  the capacitance limit, 304.5 fF against 300 fF at `place8934/X` (a
-  `buf_1` on `cfg_wdata[41]` to channels 4 and 5) in both modes at the slow
-  corner. The post-route ECO repairs capacitance with a 10% margin on the
-  flow's nominal extraction, and sign-off's slow corner takes the wires at
-  1.12 times it. The mend and a new run are not done.
-* Release 1.0's E1C revision and release 1.1's chip were stopped before
-  sign-off (rows `channel_eco:*`, `raindrop_eco:*` and `raindrop8:*` in
-  `signoff/pending`); their last sign-off runs (runs 28 and 45) are of the
-  chips before the mends.
-* Release 1.2's two chips: their sign-off runs were not finished at this
-  landing, and their own checks, own gate-level runs (`make spare-gates`,
-  `make metal-gates`), second hand-off comparison and the revision's hand-off
-  and mask list were not run.
-* `runs/release-1.0.sha256` and `runs/release-1.1.sha256` list the hand-off
-  of the chips before the mends, so `make signoff` and `make derivative`
-  fail their last comparison until complete runs write new lists. Against
-  them, run 59's frozen hand-off differs in the top's 12 files, and its
-  channel's 12 files are equal.
-* `raindrop:routing`, `raindrop8_spare:routing` and `raindrop8_metal:routing`
-  are the tool row of release 1.0: sign-off counts the 28 signal ports on the
-  kit's bond pads (TopMetal2) as nets above Metal5, while no signal wire is
-  routed above Metal5 (own check `make signal-layers` stands in). The locked
-  `top_layer` limit, which counts ports, misstates the requirement that puts
-  pad straps on the top metals.
+* `raindrop:routing`, `raindrop_eco:routing`, `raindrop8:routing`,
+  `raindrop8_spare:routing` and `raindrop8_metal:routing` are the tool row
+  of every top: sign-off counts the 28 signal ports on the kit's bond pads
+  (TopMetal2) as nets above Metal5, while no signal wire is routed above
+  Metal5 (own check `make signal-layers` stands in). The locked `top_layer`
+  limit, which counts ports, misstates the requirement that puts pad straps
+  on the top metals. Runs 67 to 70 tried the row again with signoff 1.6d,
+  with the same result.
 * `raindrop8_metal:gatesim:synth/test=workload` stays a tool row (class 6 in
-  `runs/spare.rst`) until a sign-off run of the mended revision shows
-  otherwise.
-* Two mutants survive at the top of run 59 (`cfg_read_chan[2]` stuck at 0 in
-  `raindrop_core.sv`, an inverted `pass_busy && phase == 3'd3` in
-  `track_engine.sv`); the check passes with them, and no test was added.
+  `runs/spare.rst`): run 70's seed 3 fails in the same way (channel 6's
+  `EPOCH_COUNT` at 14,495 against the model's 52), and `make metal-gates`
+  stands in.
+* Flat timing (own check) of release 1.2's base and revision misses by
+  0.600 ns in functional mode at the slow corner, from `scan_in[1]` to the
+  scan input of channel 1's first flip-flop, against the functional mode's
+  27.142 ns bound on `scan_in`. The top's hold repair put four delay cells
+  on that pad's net (5.2 ns at the slow corner). Sign-off's `slack` passes
+  it, because it times the channel by its Liberty view, whose setup arc at
+  `scan_in` (-0.677 ns) already takes off the channel's own clock insertion
+  that the bound's `-ignore_clock_latency` leaves out. Shift mode's setup on
+  the same path passes flat (+4.915 ns). Not mended; the rows
+  `flat-timing-raindrop8_spare` and `flat-timing-raindrop8_metal` stand in
+  `signoff/pending`.
+* Two mutants survive at the six-channel tops of run 67 (`cfg_read_chan[2]`
+  stuck at 0 in `raindrop_core.sv`, an inverted `pass_busy && phase ==
+  3'd3` in `track_engine.sv`); the check passes with them, and the
+  eight-channel tops kill every mutant drawn. Neither can
+  change what the ports show, by the arguments in `runs/top-mends.rst`,
+  which rest on reading the RTL and on bench runs, not on a proof; no test
+  was added.
+* A rebuild of releases 1.0 and 1.2 at the landing commit was not run: their
+  layouts ran at c278002, and 21c8adb changed the ECO script in a path that
+  they do not take.
 * CI (`make test`) takes about 25 minutes on an idle machine against the 20
-  that it aims at. At fc83eb3 in a fresh clone, beside the runs above, its 11
-  steps passed (`bonding` and `bonding-test` among them) in 58 minutes.
+  that it aims at. At c278002 in a fresh clone with an empty home folder,
+  beside runs 67 to 70 and at a lower priority, its 11 steps passed in 47
+  minutes.
 
 ## Release 1.0
 
@@ -110,11 +113,9 @@ RTL and bench in `build/eco/tree`, and `flow/scripts/e1c_edit.tcl` and
 channel; the revised chip keeps the frozen top layout with the revised
 channel in place. `make signoff` builds both chips from a checkout, signs
 off all four levels, runs the own checks and the hand-off, and compares the
-hand-off with `runs/release-1.0.sha256`. That list holds the checksums of
-the chips before the mends (run 44), so the comparison fails on the mended
-chips until a complete run writes a new list with `make handoff-sums`.
-`runs/eco-e1c.rst` records the ECO's method and `runs/release-1.0.rst` the
-release before the mends.
+hand-off with `runs/release-1.0.sha256`, the list that `make handoff-sums`
+wrote from run 67. `runs/eco-e1c.rst` records the ECO's method and
+`runs/release-1.0.rst` the release before the mends.
 
 ## Release 1.1: eight-channel derivative
 
@@ -125,9 +126,11 @@ square). Its levels are `channel8` and `raindrop8`. `make derivative` builds
 both in a tree under `build/derivative`, made from the released RTL by the
 E1C patches and `derivative/rtl.patch` and `derivative/tb.patch`, signs
 them off, runs the own checks and the hand-off and compares it with
-`runs/release-1.1.sha256` (the list of the chip before the mends, run 45).
+`runs/release-1.1.sha256`, written by `make derivative-sums` from run 68.
 Its global-route stage adds two rounds of setup repair on the legalized
-design (`derivative/global_route.tcl`), which run 60 needed with the mends.
+design (`derivative/global_route.tcl`), and its post-route ECO reads
+`derivative/eco_closure.tcl`: a setup margin of 0.25 ns and a slew margin
+of 10% at the engine SRAMs' inputs.
 The specification's section "Eight-channel derivative" gives its sizes,
 outlines, bus depths and chains, and `runs/derivative.rst` its runs before
 the mends.
@@ -147,7 +150,7 @@ misses by class before the mends.
 made from the released RTL by release 1.1's patches), signs off both levels,
 runs the own checks and the hand-off and compares the hand-off with
 `runs/release-1.2-base.sha256`, the base's 25 hand-off checksums, written by
-`make spare-sums` at the base's freeze (run 61). `make metal` makes the
+`make spare-sums` from run 69. `make metal` makes the
 revision on the base's final database once that comparison passes:
 `spare/metal_edit.tcl` takes spare cells of one group into use by the edit
 list `spare/irq_edit.tcl`, and `spare/metal_route.py` routes the changed
@@ -162,7 +165,7 @@ pictures in `runs/`.
 
 ![spare base, routed](runs/raindrop8_spare_routed.png)
 
-The picture is `raindrop8_spare` of run 61, routed, sealed and filled (two
+The picture is `raindrop8_spare` of run 69, routed, sealed and filled (two
 rows of four channels about the spine, the engine SRAMs offset along it,
 pad ring), reduced in size.
 
@@ -184,12 +187,12 @@ specification, and the floorplan script keeps it for later changes.
 ## Targets and measured results
 
 Figures are sign-off's or the own checks', at the specification's
-uncertainties with 5% derates and extracted parasitics, from run 59 (the
-frozen chip of release 1.0 with the mends). No other chip has a finished
-sign-off run on the mended RTL at this landing. `runs/index.rst` lists every
-run, and `runs/top-mends.rst` records runs 59 to 62.
+uncertainties with 5% derates and extracted parasitics, from run 67 (the
+frozen chip of release 1.0). The State table above gives the other chips'
+figures, `runs/index.rst` lists every run, and `runs/top-mends.rst` records
+runs 59 to 70.
 
-| target | specification | frozen chip, run 59 | state |
+| target | specification | frozen chip, run 67 | state |
 |---|---|---|---|
 | core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.284 ns (slow corner) | met |
 | hold, slow and fast corners | no violation | channel +0.070 ns; top +0.073 ns (fast) | met |
@@ -200,7 +203,7 @@ run, and `runs/top-mends.rst` records runs 59 to 62.
 | starting utilization | 52%, square core | 52.17%, core 1,866.24 x 1,867.32 um | met |
 | die | core-limited with seal ring and fill | 2,578 um square; sealed and filled, DRC passes | met |
 | signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only (own check); ports on the bond pads' TopMetal2 | tool row open |
-| slew, capacitance, fanout | Liberty limits | one pin over: 304.5 fF against 300 fF at `place8934/X` (slow corner) | missed |
+| slew, capacitance, fanout | Liberty limits | no pin over (`electrical`, 19 items) | met |
 | static IR drop | 3% (1% channel, 2% top) | channel 0.060%, top 0.628% | met |
 | DC electromigration | technology limits | 11.6% (channel), 37.3% (top) of the limit | met |
 | power, workload | none set | 116.9 mW: six channels of 11.29 mW (typical corner) | measured |
