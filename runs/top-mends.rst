@@ -239,7 +239,7 @@ Setup margin of the eight-channel chips
 
 The ECO times the nets of the cells that it changes without wires until
 the final extraction, so a resized driver's rerouted net comes back slower
-than the repair read it. With the cap mend in place, runs 64 and 65
+than the repair read it. With the capacitance mend in place, runs 64 and 65
 repaired the eight-channel chip and the spare base to +0.120 and
 +0.140 ns, and the extracted finals read -0.016 and -0.024 ns at
 ``u_core.dmp_rdata[22]``, behind an ``a22oi_1`` that has no larger size and
@@ -249,15 +249,21 @@ of its own (``derivative/eco_closure.tcl``, 0.25 ns, and
 repairs to no margin as before, and its stamp did not change.
 
 =================================== ============ ============ ============
-post-route ECO                      frozen chip  raindrop8    spare base
+post-route ECO (runs 67 to 69)      frozen chip  raindrop8    spare base
 =================================== ============ ============ ============
 setup margin (ns)                   0            0.25         0.3
+SRAM input slew margin              none         10%          none
 slow setup before the ECO (ns)      +0.281       -1.531       -0.697
-cells changed, nets rerouted        10, 20       44, 84       39, 85
+cells changed, nets rerouted        10, 20       45, 86       39, 85
 capacitance misses buffered         2            0            1
-final slow setup, flow (ns)         +0.284       +0.192       +0.113
-final fast hold, flow (ns)          +0.070       +0.059       +0.073
+SRAM inputs buffered in the margin  --           1            --
+final slow setup, flow (ns)         +0.284       +0.193       +0.113
+final fast hold, flow (ns)          +0.070       +0.056       +0.073
 =================================== ============ ============ ============
+
+The eight-channel chip's column is that of its second ECO, at 21c8adb
+(below); its first, without the SRAM margin, changed 44 cells and read
++0.192 ns.
 
 Runs 63 to 66
 -------------
@@ -296,7 +302,7 @@ static IR drop              0.628%                         0.837%               
 power, workload (typical)   116.9 mW                       141.9 mW                       143.8 mW
 mutants                     96.7%, 2 survivors             100%                           100%
 flat timing (own check)     pass (+0.284 ns)               pass (+0.082 ns)               fails: -0.600 ns (func, slow)
-electromigration (own)      37.3% of the limit             41.2% of the limit                       47.0% of the limit
+electromigration (own)      37.3% of the limit             41.2% of the limit             47.0% of the limit
 gate-level runs (own)       --                             --                             69 of 69 on each netlist
 =========================== ============================== ============================== ==============================
 
