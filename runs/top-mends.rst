@@ -325,8 +325,9 @@ wire went from 61.9 to 66.5 fF and the slew at the SRAM input from 0.557 to
 them), and the ECO was given a slew margin at the engine SRAMs' inputs
 (commit 21c8adb): on the eight-channel chip, each SRAM input above 90% of
 its Liberty limit gets a buffer beside its driver, as a miss does. The
-other chips keep no margin, so their ECO takes the same path as at
-c278002. Run 68 then went on from its ECO: the margin buffered ``net8168``
+other chips keep no margin. Their ECO stage, run again at a992e42 on the
+routed databases of runs 67 and 69, wrote the same databases byte for byte
+(SHA-256 equal), so no later stage ran again. Run 68 then went on from its ECO: the margin buffered ``net8168``
 alone (45 cells changed, 86 nets rerouted), the final extraction read
 +0.193 ns and no SRAM input within 5% of its limit.
 

@@ -39,9 +39,9 @@ a fresh clone with the folder of locked limits beside it, at c278002: run
 went on from its post-route ECO at 21c8adb, which gives the eight-channel
 chip a slew margin at the engine SRAMs' inputs, after its first sign-off
 run found one of them 0.1 ps over its limit. The other chips take no such
-margin, so their ECO runs the same at 21c8adb as at c278002; a rebuild at
-the landing commit runs their ECO stage again, since its script changed,
-and that rebuild was not run. Later commits change documents, records,
+margin: the ECO stage of the frozen chip and of the spare base, run again
+at a992e42 on the routed databases of runs 67 and 69, wrote the same
+databases byte for byte, so no later stage ran again. Later commits change documents, records,
 pending rows and the hand-off lists only; the specification is also read by
 the bonding step, whose list came out the same with it (tried on run 67). Figures in this file come from
 runs 67 to 70; runs 1 to 66 in `runs/index.rst` and the records in `runs/`
@@ -95,9 +95,6 @@ Open:
   change what the ports show, by the arguments in `runs/top-mends.rst`,
   which rest on reading the RTL and on bench runs, not on a proof; no test
   was added.
-* A rebuild of releases 1.0 and 1.2 at the landing commit was not run: their
-  layouts ran at c278002, and 21c8adb changed the ECO script in a path that
-  they do not take.
 * CI (`make test`) takes about 25 minutes on an idle machine against the 20
   that it aims at. At c278002 in a fresh clone with an empty home folder,
   beside runs 67 to 70 and at a lower priority, its 11 steps passed in 47
