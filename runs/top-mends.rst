@@ -407,5 +407,6 @@ Continuous integration
 
 ``.ci/run`` at c278002 in a fresh clone with an empty home folder, beside
 runs 67 to 70 and at a lower priority, passed its 11 steps in 47 minutes
-(``mutants`` 1,723 s, ``revision-mutants`` 2,911 s). At fc83eb3, beside
-runs 59 to 62, it had passed in 58 minutes.
+(``mutants`` 1,723 s, ``revision-mutants`` 2,911 s), and at 6c93688, beside
+two ECO runs, in 34 minutes (``revision-mutants`` 2,012 s). At fc83eb3,
+beside runs 59 to 62, it had passed in 58 minutes.

@@ -95,10 +95,10 @@ Open:
   change what the ports show, by the arguments in `runs/top-mends.rst`,
   which rest on reading the RTL and on bench runs, not on a proof; no test
   was added.
-* CI (`make test`) takes about 25 minutes on an idle machine against the 20
-  that it aims at. At c278002 in a fresh clone with an empty home folder,
-  beside runs 67 to 70 and at a lower priority, its 11 steps passed in 47
-  minutes.
+* CI (`make test`) takes more than the 20 minutes that it aims at. At
+  6c93688 in a fresh clone with an empty home folder, beside two ECO runs,
+  its 11 steps passed in 34 minutes (at c278002, beside runs 67 to 70 and at
+  a lower priority, in 47). Later commits change documents only.
 
 ## Release 1.0
 
