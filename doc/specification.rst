@@ -477,14 +477,15 @@ with ``scan_out`` tied to 0, and the flow stitches the chain.
 One load takes as many shift pulses as the longest chain holds flip-flops.
 The lengths below are those of the scan shift simulation in the runs named.
 
-========================== ======================= ============= ======
-chip                       flip-flops per chain    load at 40 ns run
-========================== ======================= ============= ======
-release 1.0                3,686                   147 us        59
-release 1.0, E1C revision  3,684 to 3,792          152 us        28
-release 1.1                4,664                   187 us        45
-release 1.2                4,708                   188 us        51
-========================== ======================= ============= ======
+================================ ===================== ============= ======
+chip                             flip-flops per chain  load at 40 ns run
+================================ ===================== ============= ======
+release 1.0                      3,686                 147 us        67
+release 1.0, E1C revision        3,686 to 3,792        152 us        67
+release 1.1                      4,663 to 4,665        187 us        68
+release 1.2                      4,707 to 4,709        188 us        69
+release 1.2, metal-only revision 4,707 to 4,709        188 us        70
+================================ ===================== ============= ======
 
 The chains follow these rules:
 
@@ -599,9 +600,12 @@ flip-flops. The scan stage takes the chain count from the ``scan_in`` pads.
 With a column for every pad, the top's core-clock flip-flops nearest each
 lower channel's ``scan_out`` pin follow that column, the sample domain's
 flip-flops follow the west column's and the SPI domain's follow the east
-column's, each behind a lockup latch. The shares are set so that every chain
-holds 4,664 flip-flops (two channels of 1,790 and 1,084 of the top's), with
-two lockup latches in all.
+column's, each behind a lockup latch. The shares are set so that the chains
+are equal within two flip-flops, with two lockup latches in all. Each chain
+holds two channels and a share of the top's flip-flops: channels of 1,790
+and shares of 1,083 to 1,085 in release 1.1, channels of 1,806 and shares of
+1,095 to 1,097 in release 1.2. The chain lengths, and so the pulses per load,
+are given in the section Scan.
 
 Bus depths and tracking latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
