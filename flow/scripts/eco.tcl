@@ -10,7 +10,7 @@ proc placement_snapshot {block} {
     return $snapshot
 }
 
-proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {}}} {
+proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {}} {before_repair {}}} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${spef_prefix}_$corner.spef
     }
@@ -20,6 +20,13 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
     set before [placement_snapshot $block]
 
     global_route -start_incremental
+
+    # a caller's own edit, which returns the nets that it joined
+    set edited_nets {}
+    if {$before_repair ne ""} {
+        set edited_nets [{*}$before_repair $block]
+    }
+
     if {[llength $design_margins] == 2} {
         repair_design -slew_margin [lindex $design_margins 0] -cap_margin [lindex $design_margins 1]
         buffer_slew_misses $block
@@ -55,6 +62,9 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
                 dict set changed_nets [$net getName] $net
             }
         }
+    }
+    foreach net $edited_nets {
+        dict set changed_nets [$net getName] $net
     }
     dict for {name net} $changed_nets {
         set wire [$net getWire]

@@ -11,6 +11,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # setup to no margin
 set eco_setup_margin 0.0
 set eco_sram_slew_margin 0.0
+set eco_scan_hold_margin 0.0
 if {[info exists ::env(CLOSURE_TCL)] && $::env(CLOSURE_TCL) ne ""} {
     source $::env(CLOSURE_TCL)
 }
@@ -86,10 +87,72 @@ proc buffer_slew_misses {block} {
     buffer_sram_slew_margin $block $::eco_sram_slew_margin
 }
 
+# delay cells on the scan inputs
+# scan_in's functional bound ignores clock latency, while a channel view folds the channel's own
+# clock insertion (about 2 ns at the slow corner) into its setup arc. This session therefore reads
+# that much more setup slack on the scan input nets than flat timing gives, and hold repair can
+# leave more delay cells there than the flat setup bound allows. Where a chip gives a margin, the
+# delay cells that the hold slack of both corners can spare beyond it are removed, largest first.
+# Shift mode holds these inputs 2 ns later, so the functional hold binds
+proc scan_path_report {port kind scene} {
+    sta::redirect_string_begin
+    report_checks -from $port -path_delay $kind -scenes $scene -digits 3
+    return [sta::redirect_string_end]
+}
+
+proc spare_delay_cell {port margin} {
+    set slack {}
+    set delays {}
+    foreach scene {slow fast} {
+        set text [scan_path_report $port min $scene]
+        if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> value]} {
+            error "eco: no hold path from [get_full_name $port] at the $scene corner"
+        }
+        dict set slack $scene $value
+        foreach {match delay name} [regexp -all -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+ [\^v] (\S+)/X \(sg13g2_dlygate\S+\)$} $text] {
+            dict lappend delays $name $delay
+        }
+    }
+    set best {}
+    set best_delay 0.0
+    dict for {name pair} $delays {
+        if {[llength $pair] != 2} continue
+        lassign $pair slow fast
+        if {[dict get $slack slow] - $slow < $margin || [dict get $slack fast] - $fast < $margin} continue
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+        if {[llength [lsearch -all -inline -not [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] sg13g2_antennanp]] != 1} continue
+        if {$fast > $best_delay} {
+            set best $name
+            set best_delay $fast
+        }
+    }
+    return [list $best $slack]
+}
+
+proc trim_scan_delay_cells {block} {
+    set nets {}
+    foreach port [get_ports scan_in*] {
+        while {1} {
+            lassign [spare_delay_cell $port $::eco_scan_hold_margin] name slack
+            if {$name eq ""} break
+            set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "eco: delay cell $name has no driver"
+            }
+            remove_buffers $name
+            lappend nets [$driver getNet]
+            puts "eco: [get_full_name $port] delay cell $name removed, hold slack [dict get $slack slow] ns slow and [dict get $slack fast] ns fast before"
+        }
+    }
+    puts "eco: [llength $nets] delay cells removed from the scan inputs"
+    return $nets
+}
+
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
 # capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
-repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 $eco_setup_margin {10 10}
+set before_repair [expr {$eco_scan_hold_margin > 0.0 ? "trim_scan_delay_cells" : ""}]
+repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 $eco_setup_margin {10 10} $before_repair
 hold_strobe_data 0
 
 # antennas left by detailed routing
