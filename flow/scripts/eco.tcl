@@ -21,10 +21,9 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
 
     global_route -start_incremental
 
-    # a caller's own edit, which returns the nets that it joined
-    set edited_nets {}
+    # a caller's own edit of cells in place
     if {$before_repair ne ""} {
-        set edited_nets [{*}$before_repair $block]
+        {*}$before_repair $block
     }
 
     if {[llength $design_margins] == 2} {
@@ -62,9 +61,6 @@ proc repair_routed {block spef_prefix hold_margin setup_margin {design_margins {
                 dict set changed_nets [$net getName] $net
             }
         }
-    }
-    foreach net $edited_nets {
-        dict set changed_nets [$net getName] $net
     }
     dict for {name net} $changed_nets {
         set wire [$net getWire]

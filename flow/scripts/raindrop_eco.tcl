@@ -90,68 +90,74 @@ proc buffer_slew_misses {block} {
 # delay cells on the scan inputs
 # scan_in's functional bound ignores clock latency, while a channel view folds the channel's own
 # clock insertion (about 2 ns at the slow corner) into its setup arc. This session therefore reads
-# that much more setup slack on the scan input nets than flat timing gives, and hold repair can
-# leave more delay cells there than the flat setup bound allows. Where a chip gives a margin, the
-# delay cells that the hold slack of both corners can spare beyond it are removed, largest first.
-# Shift mode holds these inputs 2 ns later, so the functional hold binds
-proc scan_path_report {port kind scene} {
+# that much more setup slack at a channel's scan_in pin than flat timing gives, and hold repair can
+# leave more delay on the pad's path than the bound allows. Where a chip gives a hold margin, a
+# scan input whose setup slack at the channel pin, less the view's clock insertion, falls short of
+# the setup margin has delay cells made buffers, one at a time, each time the cell and size that
+# gain the most setup while hold stays above the margin at both corners. Cells keep their places
+# and nets, so the extracted wires still hold here. Shift mode holds these inputs 2 ns later, so
+# the functional hold binds
+proc scan_pin_slack {pin kind scene} {
     sta::redirect_string_begin
-    report_checks -from $port -path_delay $kind -scenes $scene -digits 3
-    return [sta::redirect_string_end]
+    report_checks -to $pin -path_delay $kind -scenes $scene -digits 3 -format end
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        error "eco: no $kind path to [get_full_name $pin] at the $scene corner"
+    }
+    return $slack
 }
 
-proc spare_delay_cell {port margin} {
-    set slack {}
-    set delays {}
-    foreach scene {slow fast} {
-        set text [scan_path_report $port min $scene]
-        if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> value]} {
-            error "eco: no hold path from [get_full_name $port] at the $scene corner"
-        }
-        dict set slack $scene $value
-        foreach {match delay name} [regexp -all -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+ [\^v] (\S+)/X \(sg13g2_dlygate\S+\)$} $text] {
-            dict lappend delays $name $delay
-        }
-    }
-    set best {}
-    set best_delay 0.0
-    dict for {name pair} $delays {
-        if {[llength $pair] != 2} continue
-        lassign $pair slow fast
-        if {[dict get $slack slow] - $slow < $margin || [dict get $slack fast] - $fast < $margin} continue
-        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
-        if {[llength [lsearch -all -inline -not [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] sg13g2_antennanp]] != 1} continue
-        if {$fast > $best_delay} {
-            set best $name
-            set best_delay $fast
-        }
-    }
-    return [list $best $slack]
+proc scan_pin_slacks {pin} {
+    return [list [scan_pin_slack $pin max slow] [scan_pin_slack $pin min slow] [scan_pin_slack $pin min fast]]
 }
 
-proc trim_scan_delay_cells {block} {
-    set nets {}
+proc swap_scan_delay_cells {block} {
+    set insertion [tcl::mathfunc::max {*}[dict get [view_insertion $::env(CHANNEL_LIB)] max]]
+    set swapped 0
     foreach port [get_ports scan_in*] {
-        while {1} {
-            lassign [spare_delay_cell $port $::eco_scan_hold_margin] name slack
-            if {$name eq ""} break
-            set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                error "eco: delay cell $name has no driver"
+        sta::redirect_string_begin
+        report_checks -from $port -path_delay min -scenes fast -digits 3
+        set text [sta::redirect_string_end]
+        if {![regexp -line {^\s*[-0-9.]+\s+[-0-9.]+ [\^v] (\S+/scan_in) \(channel\)$} $text -> pin_name]} {
+            error "eco: no channel scan_in pin behind [get_full_name $port]"
+        }
+        set pin [get_pins $pin_name]
+        set cells [lmap {match name} [regexp -all -inline -line {^\s*[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/X \(sg13g2_dlygate\S+\)$} $text] {set name}]
+
+        lassign [scan_pin_slacks $pin] setup
+        while {$setup - $insertion < $::eco_setup_margin} {
+            set best {}
+            foreach name $cells {
+                set master [get_property [get_cells $name] ref_name]
+                foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+                    replace_cell $name $size
+                    lassign [scan_pin_slacks $pin] new_setup hold_slow hold_fast
+                    replace_cell $name $master
+                    if {$hold_slow < $::eco_scan_hold_margin || $hold_fast < $::eco_scan_hold_margin} continue
+                    if {$best eq "" || $new_setup > [lindex $best 2]} {
+                        set best [list $name $size $new_setup $hold_slow $hold_fast]
+                    }
+                }
             }
-            remove_buffers $name
-            lappend nets [$driver getNet]
-            puts "eco: [get_full_name $port] delay cell $name removed, hold slack [dict get $slack slow] ns slow and [dict get $slack fast] ns fast before"
+            if {$best eq ""} {
+                puts "eco: [get_full_name $port] keeps its delay cells, setup slack less insertion [format %.3f [expr {$setup - $insertion}]] ns"
+                break
+            }
+            lassign $best name size new_setup hold_slow hold_fast
+            replace_cell $name $size
+            set cells [lsearch -all -inline -not -exact $cells $name]
+            puts "eco: [get_full_name $port] delay cell $name made $size, setup slack less insertion [format %.3f [expr {$setup - $insertion}]] to [format %.3f [expr {$new_setup - $insertion}]] ns, hold $hold_slow ns slow and $hold_fast ns fast"
+            set setup $new_setup
+            incr swapped
         }
     }
-    puts "eco: [llength $nets] delay cells removed from the scan inputs"
-    return $nets
+    puts "eco: $swapped delay cells on the scan inputs made buffers"
 }
 
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
 # capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
-set before_repair [expr {$eco_scan_hold_margin > 0.0 ? "trim_scan_delay_cells" : ""}]
+set before_repair [expr {$eco_scan_hold_margin > 0.0 ? "swap_scan_delay_cells" : ""}]
 repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 $eco_setup_margin {10 10} $before_repair
 hold_strobe_data 0
 
