@@ -752,6 +752,17 @@ to 0.3 ns of setup slack, because it times the nets of the cells that it
 changes without wires, and those nets come back slower once they are
 rerouted and extracted.
 
+The functional bound on ``scan_in`` ignores clock latency, while a channel
+view folds the channel's own clock insertion (about 1.9 ns at the slow
+corner) into its setup arc at ``scan_in``. Timed through the views, the top
+therefore shows that much more setup slack on a scan input than the chip
+has when timed flat, and its hold repair can put more delay on the pad's
+path than the bound allows. Before its repair, the base's post-route ECO
+takes the view's insertion off the setup slack at each channel's
+``scan_in`` pin. Where the rest falls short of the 0.3 ns margin, it makes
+delay cells on that path buffers in place, one at a time, while hold stays
+above 0.1 ns at both corners.
+
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 

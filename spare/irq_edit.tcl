@@ -11,7 +11,8 @@ set metal_anchors {
 # the bit: a spare flip-flop of the core_clk tree that loads the write data when the CTRL
 # write enable is high, reset with the CTRL register by rst_n alone
 # read-back: bit 3 of the global group's answer gains the bit while the address is CTRL's
-# irq: the flip-flop's next state is inverted while the bit is set
+# irq: the flip-flop's next state is inverted while the bit is set. Its new net runs from the group
+# to irq_core's D pin outside it, so one of the group's diodes guards that gate against a long wire
 set metal_edits {
     {connect ff0 RESET_B {leaf {u_core.u_host_if.ctrl_smp_reset$_DFF_PN0_} RESET_B}}
     {connect mux S {pin u_core.u_host_if.u_ctrl_gate.u_cell GATE}}
@@ -23,6 +24,7 @@ set metal_edits {
     {connect xor B {spare ff0 Q}}
     {connect xor X {new irq_next}}
     {move {irq_core$_DFF_PN0_} D {new irq_next}}
+    {connect diode0 A {new irq_next}}
     {connect or A {pin {u_core.u_host_if.register[3]$_DFF_PN0_} Q}}
     {connect or B {pin {u_core.u_host_if.register[2]$_DFF_PN0_} Q}}
     {connect or X {new address_high}}

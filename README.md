@@ -144,7 +144,10 @@ gives the groups, outlines, grid, closure margin and the revision's method,
 misses by class before the mends.
 
 `make spare` builds the base from a checkout (sources in `build/spare/tree`,
-made from the released RTL by release 1.1's patches), signs off both levels,
+made from the released RTL by release 1.1's patches), with the closure
+margins of `spare/closure.tcl` and `spare/eco_closure.tcl` (the latter also
+turns delay cells on a scan input's path into buffers where flat timing
+needs it, as the specification's section "Closure margin" gives), signs off both levels,
 runs the own checks and the hand-off and compares the hand-off with
 `runs/release-1.2-base.sha256`, the base's 25 hand-off checksums, written by
 `make spare-sums` from run 69. `make metal` makes the
