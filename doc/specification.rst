@@ -775,14 +775,16 @@ from the ties to their new nets, and lifts the routing blockages over the
 pins that it connects; it adds, removes, moves and resizes no cell. The
 routing stage holds every other signal net's wires as fixed shapes and
 routes the changed nets alone. Where a group's changed nets keep route
-markers, the next nearest group is tried, up to the fourth. The record lists
+markers or a net over the antenna ratio, the next nearest group is tried,
+up to the fourth. The record lists
 the group and cells taken, the nets changed and the spares left in each
 group, and the groups tried. The mask list is a layer-by-layer XOR of the
 base's and the revision's GDS, in which only metal and via layers may
 differ.
 
 The first revision, ``CTRL.IRQ_LOW`` (see :doc:`interface`, section
-Interrupt), takes seven cells of one group: a flip-flop for the bit, the
+Interrupt), takes eight cells of one group: a flip-flop for the bit, the
 multiplexer that loads it on a ``CTRL`` write, the OR, NOR and AND that
-decode ``CTRL``'s address, the XOR that inverts ``irq``'s next state and the
-AND-OR that adds the bit to the read-back.
+decode ``CTRL``'s address, the XOR that inverts ``irq``'s next state, the
+AND-OR that adds the bit to the read-back, and a diode on the XOR's output
+net, which runs from the group to the D pin of ``irq``'s flip-flop.

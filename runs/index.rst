@@ -90,6 +90,11 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 69  c278002  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     28 checks, run 61's figures; channel hand-off equals the list before the mends
 69  c278002  spare base sign-off OPEN       +0.113   0.000     +0.074    0        0     29 pass, routing on the tool row; ECO buffered net9421 for capacitance; flat timing fails -0.600 ns (scan_in[1], func slow); gates 69 of 69; list written
 70  c278002  spare rev. sign-off OPEN       +0.114   0.000     +0.074    0        0     spare_g11 2 markers, spare_g19 clean; 29 pass (frozen); routing and gatesim (seed 3, class 6) on tool rows; flat timing as the base; masks metal and via only
+71  df57ca6  spare base ECO, final, stopped --       --        --        0        0     ECO removed hold12570 at channel 1's scan_in pin; hold12354 drove the joined wire (2.16 ns): flat func slow -1.498 ns on the flow's netlist; stopped before sign-off
+72  156bb6a  spare base sign-off OPEN       +0.113   0.000     +0.074    0        0     ECO made hold12569 a buf_4 (scan_in[1]); 29 pass, routing on the tool row; own checks pass, flat timing +0.040 ns (scan_in[1] +0.307 ns); list written anew
+73  156bb6a  spare rev. sign-off, stopped   -0.505   -1.249    --        0        0     spare_g19 left metal_irq_next at antenna ratio 203.09 of 200, so spare_g20 was taken; slack failed at spare_g20_ff0/D; stopped
+74  ce35db6  spare rev. sign-off OPEN       +0.114   0.000     +0.074    0        0     diode0 on irq_next; spare_g11 2 markers, spare_g19 clean (8 cells); 29 pass (frozen, goals); routing and gatesim (seed 3, class 6) on tool rows; own checks pass; masks metal and via only
+75  ce35db6  releases   ECO to hand-off     --       --        --        --       --    releases 1.0 and 1.1: ECO stages and later ran again at 156bb6a, bonding at ce35db6; hand-offs equal their lists (50 and 25 files)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -107,4 +112,4 @@ Records:
 * :doc:`release-1.0`: run 28, the release runs, the tool row tried again and an antenna probe at the chip.
 * :doc:`derivative`: the eight-channel derivative, runs 30 to 46.
 * :doc:`spare`: release 1.2, the spare base and its metal-only revision, runs 48 to 58.
-* :doc:`top-mends`: the top-level mends of every release, their tests and the post-route ECO mends, runs 59 to 70.
+* :doc:`top-mends`: the top-level mends of every release, their tests and the post-route ECO mends, runs 59 to 75.

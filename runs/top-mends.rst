@@ -12,7 +12,10 @@ of the changed units, and their layouts came out as before. Those runs left
 a capacitance miss at the frozen top and setup misses after the
 eight-channel chips' post-route ECO, which the ECO now mends (commits
 f2e5de7 and bf07411). Runs 63 to 66 ran them and were cut off; runs 67 to
-70 built every release again from an empty build folder at c278002.
+70 built every release again from an empty build folder at c278002. Flat
+timing of release 1.2 then missed at a scan input, which the spare base's
+ECO and the revision's edit list now mend (runs 71 to 75, commits 156bb6a
+and ce35db6).
 
 Faults and mends
 ----------------
@@ -372,8 +375,121 @@ Sign-off's ``slack`` passes the path, because it times the channel by its
 Liberty view, whose setup arc at ``scan_in`` is -0.677 ns: the view already
 takes the channel's own clock insertion off, which the bound leaves out
 when the channel is timed flat. The same path in shift mode passes flat
-(+4.915 ns). The miss was not mended in this landing and stands in
-``signoff/pending``; run 51's base passed the same check before the mends.
+(+4.915 ns). Run 51's base passed the same check before the mends. Runs 71
+to 74 mend the miss (below).
+
+Runs 71 to 75
+-------------
+
+The four delay cells on ``scan_in[1]`` were more than hold needs. Read on
+run 69's routed base through the channel views, the path had 1.724 ns of
+hold slack at the slow corner and 0.456 ns at the fast one, while its setup
+slack at the channel's ``scan_in`` pin (+1.597 ns) held the channel view's
+clock insertion (1.928 ns at the slow corner, ``max_clock_tree_path``),
+which flat timing does not credit. The ECO session times the channels by
+their views, so it could not see the miss. The base's post-route ECO now
+handles the scan inputs before its repair (``spare/eco_closure.tcl`` sets
+``eco_scan_hold_margin``; releases 1.0 and 1.1 leave it at 0).
+
+Run 71 (df57ca6) removed delay cells that the hold slack of both corners
+could spare. It removed ``hold12570``, next to the channel pin, and left
+``hold12354``, a ``dlygate4sd3_1`` 200 um away, to drive the joined wire.
+Flat timing on the flow's netlist and parasitics then read -1.498 ns:
+
+::
+
+    2.162   26.427 v hold12354/X (sg13g2_dlygate4sd3_1)
+    1.614   28.042 v u_core.u_chan[1].u_channel/hold3959/X (sg13g2_dlygate4sd3_1)
+
+The weak cell took 2.16 ns on the wire, and its slew slowed the channel's
+own input delay cell from 0.82 to 1.61 ns. The run was stopped before
+sign-off. A scratch session then made each of the four cells a buffer in
+turn, at three sizes, with the extracted wires unchanged:
+
+=============== ============ ================ ================ ================
+cell            made         setup at the pin hold, slow       hold, fast
+=============== ============ ================ ================ ================
+(as routed)     --           +1.597 ns        1.724 ns         0.456 ns
+``hold12576``   ``buf_1``    +2.186 ns        1.253 ns         0.252 ns
+``hold12576``   ``buf_2``    +2.835 ns        0.608 ns         0.079 ns
+``hold12569``   ``buf_4``    +2.541 ns        1.081 ns         0.218 ns
+``hold12354``   ``buf_4``    +2.347 ns        1.126 ns         0.226 ns
+``hold12570``   ``buf_4``    +2.312 ns        1.138 ns         0.227 ns
+=============== ============ ================ ================ ================
+
+Run 72 (156bb6a) keeps every cell in its place and on its nets. Where a
+scan input's setup slack at the channel pin, less the view's insertion, is
+below the ECO's setup margin (0.3 ns), it makes delay cells buffers
+(``buf_1``, ``buf_2`` or ``buf_4``), one at a time, each time the cell and
+size that gain the most setup while hold at both corners stays above
+0.1 ns. It made ``hold12569``, which drives 1,000 um to the next cell, a
+``buf_4`` and left the other scan inputs alone:
+
+::
+
+    eco: scan_in[1] delay cell hold12569 made sg13g2_buf_4, setup slack less insertion -0.331 to 0.613 ns, hold 1.081 ns slow and 0.218 ns fast
+
+The ECO changed 40 cells and rerouted 87 nets (run 69's: 39 and 85).
+Sign-off gave SIGNOFF OPEN with 29 checks passed and ``routing`` open on
+the tool row, with run 69's figures, and the own checks all passed:
+
+=============================== ============================== ==============================
+item                            run 69                         run 72
+=============================== ============================== ==============================
+sign-off                        OPEN, 29 pass (tool row)       OPEN, 29 pass (tool row)
+setup, slow corner              +0.113 ns                      +0.113 ns
+hold, fast corner               +0.074 ns                      +0.074 ns
+static IR drop, power           0.755%, 143.8 mW               0.755%, 143.8 mW
+flat timing, func slow          fails, -0.600 ns               passes, +0.040 ns (a channel's
+                                                               own path)
+``scan_in[1]`` flat, func slow  -0.600 ns                      +0.307 ns
+``scan_in[1]`` flat hold, fast  +0.545 ns                      +0.312 ns
+scan chains                     4,707 to 4,709                 4,707 to 4,709
+=============================== ============================== ==============================
+
+The base's hand-off differs from run 69's list in the top's files, and
+``make spare-sums`` wrote the list anew (``runs/release-1.2-base.sha256``).
+
+Run 73 made the revision on run 72's base. ``spare_g11`` left 2 route
+markers as before, but ``spare_g19`` now left one net over the antenna
+ratio:
+
+::
+
+    Net: metal_irq_next
+      Pin:   irq_core$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+        Layer: Metal3
+          Cumulative area ratio:  203.09
+          Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+``spare_g12`` left 2 markers, and the stage took ``spare_g20``, whose tap
+of the CTRL write enable puts a 123 fF wire on its driver (``_25295_``, a
+``nor2_1``, 1.64 ns). Sign-off's ``slack`` failed at -0.505 ns into
+``spare_g20_ff0/D``, and the run was stopped. ``irq_next`` runs from the
+group to ``irq_core``'s D pin outside it, so the edit list now connects the
+group's ``diode0`` to it (ce35db6), the use that the groups' diodes are
+kept for. Run 74 then took ``spare_g19`` with 8 spare cells and routed its
+20 nets clean, with no net over the antenna ratio.
+
+Run 74's revision gave SIGNOFF OPEN with 29 checks passed (``frozen`` and
+``goals`` among them, 20 nets rerouted against the goal's 20) and the two
+tool rows open, ``routing`` and ``gatesim`` (seed 3 in the class 6 way, as
+in run 70): setup +0.114 ns, hold +0.074 ns, IR drop 0.755%. Its own checks
+all passed, flat timing among them (func slow +0.040 ns, the channel's own
+path), and ``make metal-gates`` passed 65 of 65 runs on each netlist. The mask list found only
+Metal1 to Metal5 and Via1 to Via4 changed against run 72's base.
+
+Run 75 ran the other releases' stages at 156bb6a and ce35db6, which change
+``eco.tcl`` and ``raindrop_eco.tcl`` with the new step off, and the
+specification that the bonding step reads. In the clones of runs 67 and 68
+the channels' and tops' ECO stages, and every stage after them, ran again;
+the hand-offs equal ``runs/release-1.0.sha256`` (50 files) and
+``runs/release-1.1.sha256`` (25 files).
+
+The tool rows were tried again: ``signoff run --only routing`` on run 67's
+frozen chip counted the same 28 bond-pad ports above Metal5, and
+``--only gatesim`` on run 70's revision failed its seed 3 in the class 6 way
+again (channel 6's ``EPOCH_COUNT`` 14,495 against the model's 52).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -409,4 +525,6 @@ Continuous integration
 runs 67 to 70 and at a lower priority, passed its 11 steps in 47 minutes
 (``mutants`` 1,723 s, ``revision-mutants`` 2,911 s), and at 6c93688, beside
 two ECO runs, in 34 minutes (``revision-mutants`` 2,012 s). At fc83eb3,
-beside runs 59 to 62, it had passed in 58 minutes.
+beside runs 59 to 62, it had passed in 58 minutes. At 156bb6a, beside runs
+72 to 75, it passed in 34 minutes (2,025 s), and at ce35db6, beside runs 74
+and 75, in 30 minutes (1,803 s).

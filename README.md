@@ -38,18 +38,24 @@ a fresh clone with the folder of locked limits beside it, at c278002: run
 (release 1.2's base) and run 70 (its metal-only revision). Run 68's chip
 went on from its post-route ECO at 21c8adb, which gives the eight-channel
 chip a slew margin at the engine SRAMs' inputs, after its first sign-off
-run found one of them 0.1 ps over its limit. The other chips take no such
-margin: the ECO stage of the frozen chip and of the spare base, run again
-at a992e42 on the routed databases of runs 67 and 69, wrote the same
-databases byte for byte, so no later stage ran again. Later commits change documents, records,
-pending rows and the hand-off lists only; the specification is also read by
-the bonding step, whose list came out the same with it (tried on run 67). Figures in this file come from
-runs 67 to 70; runs 1 to 66 in `runs/index.rst` and the records in `runs/`
-describe earlier states.
+run found one of them 0.1 ps over its limit.
+
+Release 1.2's base then went on from its post-route ECO at 156bb6a (run
+72), which makes delay cells on a scan input's path buffers where the
+channel views hide a flat setup miss, and its revision was made again on
+that base at ce35db6 (run 74), whose edit list gives the group's diode to
+the new net into `irq_core`. Releases 1.0 and 1.1 leave the new ECO step
+off: in the clones of runs 67 and 68 their ECO stages and every later stage
+ran again at 156bb6a, and their bonding lists at ce35db6, and the hand-offs
+equal their committed lists byte for byte (run 75). Later commits change
+documents, records and pending rows only. Figures in this file come from
+runs 67, 68, 72 and 74 (the base's channel from run 69, whose files the
+base's list keeps); runs 1 to 71 and 73 in `runs/index.rst` and the
+records in `runs/` describe earlier states.
 
 **The design is not signed off.** No top level gives SIGNOFF PASS, since
-`routing` stays open on the tool row below, and the own checks miss as
-listed.
+`routing` stays open on the tool row below. Every own check passes on every
+chip.
 
 | chip | run | sign-off | own checks | hand-off |
 |---|---|---|---|---|
@@ -60,8 +66,8 @@ listed.
 | `channel8` (release 1.1) | 68 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns | scan, 1 chain of 1,790 flops | built; its 12 files equal the list before the mends |
 | `raindrop8` (release 1.1) | 68 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.193 ns, hold +0.066 ns, IR 0.84%, 141.9 mW | all pass: 4 chains of 4,663 to 4,665 flops, flat timing (setup +0.082 ns, hold +0.066 ns), smp_clk 1.136 to 1.307 ns (skew 0.171 ns), utilization 51.93%, EM 41.2%, signal layers | built; `runs/release-1.1.sha256` written from it (the top's 12 files new) |
 | `channel8_spare` (release 1.2) | 69 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | scan, 1 chain of 1,806 flops | built; its 12 files equal release 1.2's list before the mends |
-| `raindrop8_spare` (release 1.2) | 69 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.113 ns, hold +0.074 ns, IR 0.76%, 143.8 mW | flat timing fails in functional mode at the slow corner (-0.600 ns, below); the rest pass: 4 chains of 4,707 to 4,709 flops, smp_clk skew 0.174 ns, utilization 51.97%, EM 47.0%; gate-level runs 69 of 69 on each netlist | built; 25 files listed in `runs/release-1.2-base.sha256` (9 of the top's new) |
-| `raindrop8_metal` (release 1.2) | 70 | SIGNOFF OPEN: 29 pass (`frozen` among them), `routing` and `gatesim` open on tool rows; setup +0.114 ns, hold +0.074 ns | flat timing fails as the base's; the rest pass; gate-level runs 65 of 65 on each netlist | built; mask list: only Metal1 to Metal5 and Via1 to Via4 differ from the base |
+| `raindrop8_spare` (release 1.2) | 72 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.113 ns, hold +0.074 ns, IR 0.76%, 143.8 mW | all pass: 4 chains of 4,707 to 4,709 flops, flat timing (setup +0.040 ns, `scan_in[1]` +0.307 ns, hold +0.058 ns), smp_clk skew 0.174 ns, utilization 51.97%, EM 47.0%, signal layers; gate-level runs 69 of 69 on each netlist | built; 25 files listed in `runs/release-1.2-base.sha256` (9 of the top's files new) |
+| `raindrop8_metal` (release 1.2) | 74 | SIGNOFF OPEN: 29 pass (`frozen` and `goals` among them), `routing` and `gatesim` open on tool rows; setup +0.114 ns, hold +0.074 ns | all pass: flat timing (setup +0.040 ns), chains of 4,707 to 4,709 flops; gate-level runs 65 of 65 on each netlist | built; spare_g19 with 8 cells; mask list: only Metal1 to Metal5 and Via1 to Via4 differ from the base |
 
 Open:
 
@@ -71,23 +77,12 @@ Open:
   (TopMetal2) as nets above Metal5, while no signal wire is routed above
   Metal5 (own check `make signal-layers` stands in). The locked `top_layer`
   limit, which counts ports, misstates the requirement that puts pad straps
-  on the top metals. Runs 67 to 70 tried the row again with signoff 1.6d,
+  on the top metals. Runs 67 to 74 tried the row again with signoff 1.6d,
   with the same result.
 * `raindrop8_metal:gatesim:synth/test=workload` stays a tool row (class 6 in
-  `runs/spare.rst`): run 70's seed 3 fails in the same way (channel 6's
-  `EPOCH_COUNT` at 14,495 against the model's 52), and `make metal-gates`
-  stands in.
-* Flat timing (own check) of release 1.2's base and revision misses by
-  0.600 ns in functional mode at the slow corner, from `scan_in[1]` to the
-  scan input of channel 1's first flip-flop, against the functional mode's
-  27.142 ns bound on `scan_in`. The top's hold repair put four delay cells
-  on that pad's net (5.2 ns at the slow corner). Sign-off's `slack` passes
-  it, because it times the channel by its Liberty view, whose setup arc at
-  `scan_in` (-0.677 ns) already takes off the channel's own clock insertion
-  that the bound's `-ignore_clock_latency` leaves out. Shift mode's setup on
-  the same path passes flat (+4.915 ns). Not mended; the rows
-  `flat-timing-raindrop8_spare` and `flat-timing-raindrop8_metal` stand in
-  `signoff/pending`.
+  `runs/spare.rst`): seed 3 fails in the same way in runs 70 and 74 and in
+  a run of that check alone on run 70's revision (channel 6's `EPOCH_COUNT`
+  at 14,495 against the model's 52), and `make metal-gates` stands in.
 * Two mutants survive at the six-channel tops of run 67 (`cfg_read_chan[2]`
   stuck at 0 in `raindrop_core.sv`, an inverted `pass_busy && phase ==
   3'd3` in `track_engine.sv`); the check passes with them, and the
@@ -96,9 +91,9 @@ Open:
   which rest on reading the RTL and on bench runs, not on a proof; no test
   was added.
 * CI (`make test`) takes more than the 20 minutes that it aims at. At
-  6c93688 in a fresh clone with an empty home folder, beside two ECO runs,
-  its 11 steps passed in 34 minutes (at c278002, beside runs 67 to 70 and at
-  a lower priority, in 47). Later commits change documents only.
+  ce35db6 in a fresh clone with an empty home folder, beside runs 74 and
+  75, its 11 steps passed in 30 minutes (at 156bb6a, beside runs 72 to 75,
+  in 34). Later commits change documents, records and pending rows only.
 
 ## Release 1.0
 
@@ -146,16 +141,18 @@ misses by class before the mends.
 `make spare` builds the base from a checkout (sources in `build/spare/tree`,
 made from the released RTL by release 1.1's patches), with the closure
 margins of `spare/closure.tcl` and `spare/eco_closure.tcl` (the latter also
-turns delay cells on a scan input's path into buffers where flat timing
-needs it, as the specification's section "Closure margin" gives), signs off both levels,
+makes delay cells on a scan input's path buffers where the channel views
+hide a flat setup miss, as the specification's section "Closure margin"
+gives), signs off both levels,
 runs the own checks and the hand-off and compares the hand-off with
 `runs/release-1.2-base.sha256`, the base's 25 hand-off checksums, written by
-`make spare-sums` from run 69. `make metal` makes the
+`make spare-sums` from run 72. `make metal` makes the
 revision on the base's final database once that comparison passes:
 `spare/metal_edit.tcl` takes spare cells of one group into use by the edit
 list `spare/irq_edit.tcl`, and `spare/metal_route.py` routes the changed
 nets alone with every other signal net's wires and patches held; a group
-whose nets keep route markers gives way to the next nearest. The revision's
+whose nets keep route markers or a net over the antenna ratio gives way to
+the next nearest. The revision's
 tree (`build/spare/metal/tree`, patched by `spare/irq_rtl.patch` and
 `spare/irq_tb.patch`) then runs the release's final, stream, seal ring and
 fill steps, sign-off, own checks and hand-off, and `make metal-masks` lists
@@ -165,7 +162,7 @@ pictures in `runs/`.
 
 ![spare base, routed](runs/raindrop8_spare_routed.png)
 
-The picture is `raindrop8_spare` of run 69, routed, sealed and filled (two
+The picture is `raindrop8_spare` of run 72, routed, sealed and filled (two
 rows of four channels about the spine, the engine SRAMs offset along it,
 pad ring), reduced in size.
 
@@ -190,7 +187,7 @@ Figures are sign-off's or the own checks', at the specification's
 uncertainties with 5% derates and extracted parasitics, from run 67 (the
 frozen chip of release 1.0). The State table above gives the other chips'
 figures, `runs/index.rst` lists every run, and `runs/top-mends.rst` records
-runs 59 to 70.
+runs 59 to 75.
 
 | target | specification | frozen chip, run 67 | state |
 |---|---|---|---|
