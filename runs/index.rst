@@ -94,7 +94,7 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 72  156bb6a  spare base sign-off OPEN       +0.113   0.000     +0.074    0        0     ECO made hold12569 a buf_4 (scan_in[1]); 29 pass, routing on the tool row; own checks pass, flat timing +0.040 ns (scan_in[1] +0.307 ns); list written anew
 73  156bb6a  spare rev. sign-off, stopped   -0.505   -1.249    --        0        0     spare_g19 left metal_irq_next at antenna ratio 203.09 of 200, so spare_g20 was taken; slack failed at spare_g20_ff0/D; stopped
 74  ce35db6  spare rev. sign-off OPEN       +0.114   0.000     +0.074    0        0     diode0 on irq_next; spare_g11 2 markers, spare_g19 clean (8 cells); 29 pass (frozen, goals); routing and gatesim (seed 3, class 6) on tool rows; own checks pass; masks metal and via only
-75  ce35db6  releases   ECO to hand-off     --       --        --        --       --    releases 1.0 and 1.1: ECO stages and later ran again at 156bb6a, bonding at ce35db6; hand-offs equal their lists (50 and 25 files)
+75  ce35db6  releases   ECO to hand-off     --       --        --        --       --    releases 1.0 and 1.1: ECO stages ran again at 156bb6a (same databases), bonding at ce35db6; hand-offs equal their lists (50 and 25 files)
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:

@@ -482,8 +482,9 @@ Metal1 to Metal5 and Via1 to Via4 changed against run 72's base.
 Run 75 ran the other releases' stages at 156bb6a and ce35db6, which change
 ``eco.tcl`` and ``raindrop_eco.tcl`` with the new step off, and the
 specification that the bonding step reads. In the clones of runs 67 and 68
-the channels' and tops' ECO stages, and every stage after them, ran again;
-the hand-offs equal ``runs/release-1.0.sha256`` (50 files) and
+the channels' and tops' post-route ECO stages and the E1C revision's edit
+and repair ran again and wrote the same databases, so no later stage ran
+again but the bonding step; the hand-offs equal ``runs/release-1.0.sha256`` (50 files) and
 ``runs/release-1.1.sha256`` (25 files).
 
 The tool rows were tried again: ``signoff run --only routing`` on run 67's

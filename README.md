@@ -45,9 +45,10 @@ Release 1.2's base then went on from its post-route ECO at 156bb6a (run
 channel views hide a flat setup miss, and its revision was made again on
 that base at ce35db6 (run 74), whose edit list gives the group's diode to
 the new net into `irq_core`. Releases 1.0 and 1.1 leave the new ECO step
-off: in the clones of runs 67 and 68 their ECO stages and every later stage
-ran again at 156bb6a, and their bonding lists at ce35db6, and the hand-offs
-equal their committed lists byte for byte (run 75). Later commits change
+off: in the clones of runs 67 and 68 their ECO stages ran again at 156bb6a
+and wrote the same databases, their bonding lists were made again at
+ce35db6, and the hand-offs equal their committed lists byte for byte (run
+75). Later commits change
 documents, records and pending rows only. Figures in this file come from
 runs 67, 68, 72 and 74 (the base's channel from run 69, whose files the
 base's list keeps); runs 1 to 71 and 73 in `runs/index.rst` and the
