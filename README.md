@@ -48,15 +48,15 @@ the new net into `irq_core`. Releases 1.0 and 1.1 leave the new ECO step
 off: in the clones of runs 67 and 68 their ECO stages ran again at 156bb6a
 and wrote the same databases, their bonding lists were made again at
 ce35db6, and the hand-offs equal their committed lists byte for byte (run
-75). Later commits change
-documents, records and pending rows only. Figures in this file come from
+75). Later commits change documents, records and pending rows only.
+Figures in this file come from
 runs 67, 68, 72 and 74 (the base's channel from run 69, whose files the
 base's list keeps); runs 1 to 71 and 73 in `runs/index.rst` and the
 records in `runs/` describe earlier states.
 
 **The design is not signed off.** No top level gives SIGNOFF PASS, since
-`routing` stays open on the tool row below. Every own check passes on every
-chip.
+`routing` stays open on the tool row below at every top, and `gatesim` on
+another at the metal-only revision. Every own check passes on every chip.
 
 | chip | run | sign-off | own checks | hand-off |
 |---|---|---|---|---|
