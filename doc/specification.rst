@@ -483,8 +483,8 @@ chip                             flip-flops per chain  load at 40 ns run
 release 1.0                      3,686                 147 us        67
 release 1.0, E1C revision        3,686 to 3,792        152 us        67
 release 1.1                      4,663 to 4,665        187 us        68
-release 1.2                      4,707 to 4,709        188 us        69
-release 1.2, metal-only revision 4,707 to 4,709        188 us        70
+release 1.2                      4,707 to 4,709        188 us        72
+release 1.2, metal-only revision 4,707 to 4,709        188 us        74
 ================================ ===================== ============= ======
 
 The chains follow these rules:
