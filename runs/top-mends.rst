@@ -528,4 +528,5 @@ runs 67 to 70 and at a lower priority, passed its 11 steps in 47 minutes
 two ECO runs, in 34 minutes (``revision-mutants`` 2,012 s). At fc83eb3,
 beside runs 59 to 62, it had passed in 58 minutes. At 156bb6a, beside runs
 72 to 75, it passed in 34 minutes (2,025 s), and at ce35db6, beside runs 74
-and 75, in 30 minutes (1,803 s).
+and 75, in 30 minutes (1,803 s), and at cd6354d, on an idle machine, in 27
+minutes (1,634 s).

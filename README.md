@@ -92,9 +92,10 @@ Open:
   which rest on reading the RTL and on bench runs, not on a proof; no test
   was added.
 * CI (`make test`) takes more than the 20 minutes that it aims at. At
-  ce35db6 in a fresh clone with an empty home folder, beside runs 74 and
-  75, its 11 steps passed in 30 minutes (at 156bb6a, beside runs 72 to 75,
-  in 34). Later commits change documents, records and pending rows only.
+  cd6354d in a fresh clone with an empty home folder, on an idle machine,
+  its 11 steps passed in 27 minutes (at ce35db6, beside runs 74 and 75, in
+  30, and at 156bb6a, beside runs 72 to 75, in 34). Later commits change
+  documents only.
 
 ## Release 1.0
 
