@@ -10,14 +10,16 @@ set ground_pads [lmap pad [get_cells -filter "ref_name == sg13g2_IOPadVss" u_pad
 
 # core ring and straps
 # the ring takes the eight VDD and VSS pads on both top metals; straps on TopMetal1 stop at
-# the channels, whose own TopMetal1 straps are their supply pins, while TopMetal2 crosses them
+# the channels, whose own TopMetal1 straps are their supply pins, while TopMetal2 crosses them.
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um need 5 um between
+# them (TM2.bR), so the ring's pairs and the TopMetal2 strap pairs stand 5 um apart
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 -core_offsets 6.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 -core_offsets 6.0 \
     -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2} \
     -power_pads $power_pads -ground_pads $ground_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
