@@ -364,7 +364,10 @@ Power grid
 
 Signals use Metal1 to Metal5. The core grid uses the two top metals,
 TopMetal1 vertical and TopMetal2 horizontal, for the core ring, the straps
-and the pad straps of the 8 VDD/VSS pairs.
+and the pad straps of the 8 VDD/VSS pairs. The ring is 10 um wide and the
+straps 6 um wide on a 60 um pitch. On TopMetal2 the VDD and VSS lines of the
+ring and of each strap pair stand 5 um apart, the kit's space beside lines
+wider than 5 um that run side by side for more than 50 um (rule TM2.bR).
 
 Each channel has Metal1 rails, Metal5 straps across the Metal4 supply pins
 of its SRAM, and supply pins on TopMetal1. The top reaches those pins with

@@ -46,6 +46,7 @@ The bench's checks were each run once against a deliberately wrong model
 (for example a wrong mixing cosine value gave 60 dump mismatches in the
 workload run).
 
+======================================================= =============================================================
 input                                                   result
 ======================================================= =============================================================
 top without the channel's GDS                           ``no layout for channel (6 instances)``
@@ -62,12 +63,14 @@ scratch copy of the channel's DEF with one net routed by hand through
 ``Via1_YX_s``, ``Via1_XX`` and ``Via2_YX_s``: it passed with 9402 vias, and
 failed when one of them was renamed to a via that the technology LEF does not
 define. The script has not yet run on a routed DEF.
-=======
+
 Checks added later were each seen to fail on a mutant of sign-off's draw
 (``+signoff_mutant=N`` on the mutated build of ``signoff run --only mutants``)
 or on a scratch copy of the RTL holding one fault, switched on by a plusarg of
-the copy. The copies were built outside the repository, and ``rtl/`` was not
-changed. Every run below failed, and passes without the fault.
+the copy (for the last row, edited into ``carrier_nco.sv`` of the copy, line
+20: ``arm ? 16'd1`` in place of ``arm ? 16'd0``). The copies were built
+outside the repository, and ``rtl/`` was not changed. Every run below failed,
+and passes without the fault.
 
 =============================== ============= ================================================
 check                           run           bad input
@@ -87,6 +90,7 @@ strobes per second              timebase      strobe never falls
 odd epoch length                timebase      epoch length taken as even
 drop on the aimed word          fifo_overflow FIFO full one word early at one pointer value
 rst_n with both soft resets     reset_min     CTRL not cleared by rst_n
+phases at the arm mark          workload      carrier NCO fraction 1 at an arm, in place of 0
 =============================== ============= ================================================
 
 The first line of each failing run, in the order of the table:
@@ -108,6 +112,7 @@ The first line of each failing run, in the order of the table:
     ERROR ...: EPOCH_SAMPLES 3200 after the load
     ERROR ...: extra word aimed at word 18296 dropped word 18303
     ERROR ...: rst_n 4 cycles after SMP_RESET and CORE_RESET: register 0x0001 read 0x00000003, expected 0x00000000
+    ERROR ...: arm mark: channel 0 dump word 5 is 0x0000_00000001, model 0x000000000000
 
 The faults of the 63-edge frame and of the held channel window also break
 the frames before their checks, so each was switched on at a fixed time

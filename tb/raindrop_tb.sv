@@ -815,7 +815,14 @@ module raindrop_tb;
     for (int n = 0; n < channels; n++)
       arm_channel(n, $urandom_range(1, 0));
 
+    // phases dumped at the arm mark itself, read before the next mark: kappa, theta, x and phi all 0
     wait_epochs(1);
+    wait_window(10);
+    model_sync();
+    check(model.channel[0].band1.dumps_since_arm == 1 && model.channel[0].band2.dumps_since_arm == 1,
+          "arm mark: channel 0 not armed at the last mark");
+    for (int k = 4; k < 8; k++)
+      check_dump(0, k, "arm mark");
     reg_write(TRACK_EN, all_correlators());
     reg_write(CTRL, 32'h4);
     wait_epochs(1);
