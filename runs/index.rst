@@ -95,6 +95,14 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 73  156bb6a  spare rev. sign-off, stopped   -0.505   -1.249    --        0        0     spare_g19 left metal_irq_next at antenna ratio 203.09 of 200, so spare_g20 was taken; slack failed at spare_g20_ff0/D; stopped
 74  ce35db6  spare rev. sign-off OPEN       +0.114   0.000     +0.074    0        0     diode0 on irq_next; spare_g11 2 markers, spare_g19 clean (8 cells); 29 pass (frozen, goals); routing and gatesim (seed 3, class 6) on tool rows; own checks pass; masks metal and via only
 75  ce35db6  releases   ECO to hand-off     --       --        --        --       --    releases 1.0 and 1.1: ECO stages ran again at 156bb6a (same databases), bonding at ce35db6; hand-offs equal their lists (50 and 25 files)
+76  f954719  channel    sign-off PASS       +0.445   0.000     +0.070    0        0     empty build, TopMetal2 grid spaced 5 um; bench of 7f82ab9; run 67's figures
+76  f954719  raindrop   sign-off OPEN       +0.199   0.000     +0.071    0        0     29 pass, routing on the tool row; ECO 12 cells, 22 nets; TM2.bR 0 markers (scratch script, 33 at 6d484bd); own checks pass; list written anew
+76  f954719  E1C chan   sign-off PASS       +0.057   0.000     +0.068    0        0     30 checks (frozen, goals among them), run 67's figures
+76  f954719  E1C top    sign-off OPEN       +0.199   0.000     +0.071    0        0     30 pass (frozen, goals), routing on the tool row; own checks pass; hand-off equals the new list (50 files)
+77  f954719  channel8   sign-off PASS       +0.086   0.000     +0.078    0        0     run 68's figures
+77  f954719  raindrop8  sign-off FAIL       +0.231   0.000     +0.078    0        0     gatesim fails on the final netlist (seeds 1 and 3, second arm); routing on the tool row; own EM check fails (6 segments not found); TM2.bR 0 markers
+78  f954719  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     run 69's figures
+78  f954719  spare base ECO, failed         --       --        --        --       --    ODB-0373: the ECO connects an iterm to the dont_touch net strobe_core; base and revision not built
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -113,3 +121,4 @@ Records:
 * :doc:`derivative`: the eight-channel derivative, runs 30 to 46.
 * :doc:`spare`: release 1.2, the spare base and its metal-only revision, runs 48 to 58.
 * :doc:`top-mends`: the top-level mends of every release, their tests and the post-route ECO mends, runs 59 to 75.
+* :doc:`grid-spacing`: the TopMetal2 spacing of the top grid (rule TM2.bR), runs 76 to 78.

@@ -66,16 +66,16 @@ raindrop,bench_sample_rate_pct,100
 raindrop,cell_area_um2,545920
 raindrop,core_area_um2,3.48487e+06
 raindrop,die_area_um2,6.64608e+06
-raindrop,excepted_endpoints,6407
+raindrop,excepted_endpoints,6401
 raindrop,exceptions,28
-raindrop,hold_slack_ns,0.072632
+raindrop,hold_slack_ns,0.071292
 raindrop,max_delays_ns,54.284
 raindrop,period_ns,7.142
-raindrop,power_mw,116.937
-raindrop,setup_slack_ns,0.283816
+raindrop,power_mw,116.944
+raindrop,setup_slack_ns,0.199242
 raindrop,synth_cells,25919
-raindrop,timed_endpoints,24348
-raindrop,wire_length_um,2.35756e+06
+raindrop,timed_endpoints,24345
+raindrop,wire_length_um,2.35785e+06
 raindrop8,bench_cycles,321904
 raindrop8,bench_fifo_overflows,0
 raindrop8,bench_sample_rate_pct,100
@@ -130,13 +130,13 @@ raindrop_eco,bench_sample_rate_pct,100
 raindrop_eco,cell_area_um2,545920
 raindrop_eco,core_area_um2,3.48487e+06
 raindrop_eco,die_area_um2,6.64608e+06
-raindrop_eco,excepted_endpoints,6407
+raindrop_eco,excepted_endpoints,6401
 raindrop_eco,exceptions,28
-raindrop_eco,hold_slack_ns,0.072632
+raindrop_eco,hold_slack_ns,0.071292
 raindrop_eco,max_delays_ns,54.284
 raindrop_eco,period_ns,7.142
-raindrop_eco,power_mw,119.539
-raindrop_eco,setup_slack_ns,0.283816
+raindrop_eco,power_mw,119.546
+raindrop_eco,setup_slack_ns,0.199242
 raindrop_eco,synth_cells,25919
-raindrop_eco,timed_endpoints,24348
-raindrop_eco,wire_length_um,2.35756e+06
+raindrop_eco,timed_endpoints,24345
+raindrop_eco,wire_length_um,2.35785e+06

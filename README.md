@@ -12,7 +12,7 @@ and two 64x64 engine memories) and a 56-pad ring.
 
 ![frozen chip, routed](runs/raindrop_routed.png)
 
-The picture is release 1.0's frozen chip from run 67, routed, sealed and
+The picture is release 1.0's frozen chip from run 76, routed, sealed and
 filled (six channels as hardened blocks, the two engine SRAMs in the spine,
 the 56-pad ring), reduced in size.
 
@@ -48,22 +48,38 @@ the new net into `irq_core`. Releases 1.0 and 1.1 leave the new ECO step
 off: in the clones of runs 67 and 68 their ECO stages ran again at 156bb6a
 and wrote the same databases, their bonding lists were made again at
 ce35db6, and the hand-offs equal their committed lists byte for byte (run
-75). Later commits change documents, records and pending rows only.
-Figures in this file come from
-runs 67, 68, 72 and 74 (the base's channel from run 69, whose files the
-base's list keeps); runs 1 to 71 and 73 in `runs/index.rst` and the
+75).
+
+Commit f954719 spaces the VDD and VSS lines of the top's core ring and
+TopMetal2 straps 5 um apart (4 um before), as the kit's rule TM2.bR asks of
+lines wider than 5 um; every top shares that grid. Sign-off's `drc` check
+does not report the rule, so the layouts were checked with a scratch
+KLayout script (`runs/grid-spacing.rst`): 33 markers on the old grid, none
+on the new one. Each release was built again at f954719, with the bench of
+7f82ab9. Release 1.0 (run 76) closes as before, and its hand-off list is
+written anew. Release 1.1 (run 77) fails sign-off's `gatesim` on its final
+netlist and its own current-density check, and release 1.2's base (run 78)
+stops in its post-route ECO, so neither list was written again and both
+still describe the layouts of runs 68 and 72, with the old grid. Commit
+7f82ab9 also adds a bench check of the phase dump words at the arm mark.
+
+Figures in this file come from run 76 for release 1.0 and from runs 68,
+72 and 74 for releases 1.1 and 1.2 (the base's channel from run 69), whose
+layouts have the old grid; the other runs in `runs/index.rst` and the
 records in `runs/` describe earlier states.
 
 **The design is not signed off.** No top level gives SIGNOFF PASS, since
 `routing` stays open on the tool row below at every top, and `gatesim` on
-another at the metal-only revision. Every own check passes on every chip.
+another at the metal-only revision. Release 1.1's rebuild on the new grid
+fails `gatesim` and one own check, and release 1.2's stops in its ECO (run
+78). Every own check passes on release 1.0 (run 76).
 
 | chip | run | sign-off | own checks | hand-off |
 |---|---|---|---|---|
-| `channel` (release 1.0) | 67 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns | scan, 1 chain of 1,737 flops | built; its 12 files equal the list before the mends |
-| `raindrop` (release 1.0) | 67 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.63%, 116.9 mW, DRC and LVS pass | all pass: 4 chains of 3,686 flops, flat timing (setup +0.284 ns, hold +0.064 ns), smp_clk 1.203 to 1.247 ns (skew 0.044 ns), utilization 52.17%, EM 37.3%, signal layers | built, with the bonding list; `runs/release-1.0.sha256` written from it |
-| `channel_eco` (release 1.0) | 67 | SIGNOFF PASS, 30 checks (`frozen`, `goals` among them); setup +0.057 ns, hold +0.068 ns | scan, 1 chain of 1,790 flops | built; equal to the list before the mends |
-| `raindrop_eco` (release 1.0) | 67 | SIGNOFF OPEN: 30 pass, `routing` open on the tool row; setup +0.284 ns, hold +0.073 ns, IR 0.64% | all pass: chains of 3,686 to 3,792 flops, flat timing (setup +0.057 ns), EM 38.2% | built |
+| `channel` (release 1.0) | 76 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns | scan, 1 chain of 1,737 flops | built; its files unchanged in the new list |
+| `raindrop` (release 1.0) | 76 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.63%, 116.9 mW, DRC and LVS pass; TM2.bR 0 markers (scratch script) | all pass: 4 chains of 3,686 flops, flat timing (setup +0.199 ns, hold +0.064 ns), smp_clk 1.207 to 1.254 ns (skew 0.047 ns), utilization 52.17%, EM 37.3%, signal layers | built, with the bonding list; `runs/release-1.0.sha256` written from it (50 files, the tops' 18 new) |
+| `channel_eco` (release 1.0) | 76 | SIGNOFF PASS, 30 checks (`frozen`, `goals` among them); setup +0.057 ns, hold +0.068 ns | scan, 1 chain of 1,790 flops | built |
+| `raindrop_eco` (release 1.0) | 76 | SIGNOFF OPEN: 30 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.64%; TM2.bR 0 markers (scratch script) | all pass: chains of 3,686 to 3,792 flops, flat timing (setup +0.057 ns), EM 38.2% | built; the hand-off equals the new list |
 | `channel8` (release 1.1) | 68 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns | scan, 1 chain of 1,790 flops | built; its 12 files equal the list before the mends |
 | `raindrop8` (release 1.1) | 68 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.193 ns, hold +0.066 ns, IR 0.84%, 141.9 mW | all pass: 4 chains of 4,663 to 4,665 flops, flat timing (setup +0.082 ns, hold +0.066 ns), smp_clk 1.136 to 1.307 ns (skew 0.171 ns), utilization 51.93%, EM 41.2%, signal layers | built; `runs/release-1.1.sha256` written from it (the top's 12 files new) |
 | `channel8_spare` (release 1.2) | 69 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | scan, 1 chain of 1,806 flops | built; its 12 files equal release 1.2's list before the mends |
@@ -91,11 +107,25 @@ Open:
   change what the ports show, by the arguments in `runs/top-mends.rst`,
   which rest on reading the RTL and on bench runs, not on a proof; no test
   was added.
+* Release 1.1 rebuilt on the new grid (run 77) fails sign-off: `gatesim`
+  fails on the final netlist's workload run from seeds 1 and 3 (second arm,
+  channel 4 dump word 2), and the own check `electromigration-raindrop`
+  fails with 6 VDD current segments not found in the layout. Both stand in
+  `signoff/pending` and are not diagnosed. Its committed list and the
+  figures above are run 68's, with the old grid.
+* Release 1.2's base stops at f954719 in its post-route ECO (run 78,
+  ODB-0373 on the dont_touch net `strobe_core`), so `make spare` and `make
+  metal` fail there; the row stands in `signoff/pending`. Its list and the
+  figures above are runs 72 and 74's, with the old grid, which breaks
+  TM2.bR.
+* Sign-off's `drc` check does not report TM2.bR, and no script of the
+  project checks it; the markers in `runs/grid-spacing.rst` come from a
+  scratch KLayout script that CI does not run.
 * CI (`make test`) takes more than the 20 minutes that it aims at. At
   cd6354d in a fresh clone with an empty home folder, on an idle machine,
   its 11 steps passed in 27 minutes (at ce35db6, beside runs 74 and 75, in
-  30, and at 156bb6a, beside runs 72 to 75, in 34). Later commits change
-  documents only.
+  30, and at 156bb6a, beside runs 72 to 75, in 34). CI was not run at
+  f954719 or later, which change the top grid, the bench and documents.
 
 ## Release 1.0
 
@@ -108,7 +138,7 @@ channel; the revised chip keeps the frozen top layout with the revised
 channel in place. `make signoff` builds both chips from a checkout, signs
 off all four levels, runs the own checks and the hand-off, and compares the
 hand-off with `runs/release-1.0.sha256`, the list that `make handoff-sums`
-wrote from run 67. `runs/eco-e1c.rst` records the ECO's method and
+wrote from run 76. `runs/eco-e1c.rst` records the ECO's method and
 `runs/release-1.0.rst` the release before the mends.
 
 ## Release 1.1: eight-channel derivative
@@ -186,21 +216,21 @@ specification, and the floorplan script keeps it for later changes.
 ## Targets and measured results
 
 Figures are sign-off's or the own checks', at the specification's
-uncertainties with 5% derates and extracted parasitics, from run 67 (the
+uncertainties with 5% derates and extracted parasitics, from run 76 (the
 frozen chip of release 1.0). The State table above gives the other chips'
-figures, `runs/index.rst` lists every run, and `runs/top-mends.rst` records
-runs 59 to 75.
+figures, `runs/index.rst` lists every run, `runs/top-mends.rst` records
+runs 59 to 75 and `runs/grid-spacing.rst` runs 76 to 78.
 
-| target | specification | frozen chip, run 67 | state |
+| target | specification | frozen chip, run 76 | state |
 |---|---|---|---|
-| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.284 ns (slow corner) | met |
-| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.073 ns (fast) | met |
-| strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.058 ns, hold +1.510 ns (slow); setup +6.137 ns, hold +0.291 ns (fast) (flow's final report) | met |
+| core clock | 140 MHz (7.142 ns) | channel +0.445 ns; top +0.199 ns (slow corner) | met |
+| hold, slow and fast corners | no violation | channel +0.070 ns; top +0.071 ns (fast) | met |
+| strobe against strobe_clk | 6.4 ns output delay, 10 pF | setup +4.071 ns, hold +1.499 ns (slow); setup +6.140 ns, hold +0.289 ns (fast) (flow's final report) | met |
 | sustained sample rate, FIFO overflows | 99.9% at least, 0 | 100%, 0 (`bench_sample_rate_pct`, `bench_fifo_overflows`) | bench passes |
 | tracking latency | 20 core cycles at most | 16 cycles, matched by the model bit for bit | bench passes |
-| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.203 to 1.247 ns, skew 0.044 ns (slow) | met |
+| smp_clk insertion and skew | 3.5 ns, 0.5 ns | 1.207 to 1.254 ns, skew 0.047 ns (slow) | met |
 | starting utilization | 52%, square core | 52.17%, core 1,866.24 x 1,867.32 um | met |
-| die | core-limited with seal ring and fill | 2,578 um square; sealed and filled, DRC passes | met |
+| die | core-limited with seal ring and fill | 2,578 um square; sealed and filled, DRC passes; TM2.bR 0 markers (scratch script) | met |
 | signal layers | Metal1 to Metal5 | wires on Metal1 to Metal5 only (own check); ports on the bond pads' TopMetal2 | tool row open |
 | slew, capacitance, fanout | Liberty limits | no pin over (`electrical`, 19 items) | met |
 | static IR drop | 3% (1% channel, 2% top) | channel 0.060%, top 0.628% | met |
