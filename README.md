@@ -124,8 +124,10 @@ Open:
 * CI (`make test`) takes more than the 20 minutes that it aims at. At
   cd6354d in a fresh clone with an empty home folder, on an idle machine,
   its 11 steps passed in 27 minutes (at ce35db6, beside runs 74 and 75, in
-  30, and at 156bb6a, beside runs 72 to 75, in 34). CI was not run at
-  f954719 or later, which change the top grid, the bench and documents.
+  30, and at 156bb6a, beside runs 72 to 75, in 34). At bf26794, which
+  holds the new grid and bench, its 11 steps passed in 34 minutes (2,020 s)
+  on an idle machine; the later commits change the pending list and the
+  README only.
 
 ## Release 1.0
 
