@@ -154,6 +154,16 @@ proc swap_scan_delay_cells {block} {
     puts "eco: $swapped delay cells on the scan inputs made buffers"
 }
 
+# the strobe nets are held from timing repair (hold_strobe_data) but not from the antenna repair
+# that repair_routed runs after detailed routing: a diode changes no cell of their hold fix, and
+# a dont_touch net takes no diode (ODB-0373), so the hold is lifted for that step alone
+rename repair_routed_antennas repair_routed_antennas_all
+proc repair_routed_antennas {} {
+    hold_strobe_data 0
+    repair_routed_antennas_all
+    hold_strobe_data 1
+}
+
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
 # capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
