@@ -65,9 +65,20 @@ derivative:
 	wait $$channel8_signoff || status=1; \
 	$(SIGNOFF) run signoff/raindrop8.toml -j 8 --record --out build/signoff/raindrop8 || status=1; \
 	$(MAKE) derivative-own-checks || status=1; \
+	$(MAKE) derivative-gates || status=1; \
 	$(MAKE) derivative-handoff || status=1; \
 	$(MAKE) derivative-paths || status=1; \
 	$(MAKE) derivative-compare || status=1; \
+	exit $$status
+
+# gate-level benches of the chip from random starts in which a reset held low from time 0 acts
+# (tests/gates/run.sh, the gates procedure of spare.mk), on the synthesized and the final netlist:
+# the own check that stands in for the chip's gatesim row in signoff/pending
+.PHONY: derivative-gates
+derivative-gates:
+	@status=0; \
+	$(call gates,designs/raindrop8.json,$(DERIVATIVE_TREE)/build/raindrop/synth.v,build/gates/derivative_synth) || status=1; \
+	$(call gates,designs/raindrop8.json,$(DERIVATIVE_TREE)/build/raindrop/final.odb,build/gates/derivative_final) || status=1; \
 	exit $$status
 
 # five worst setup and hold paths of each level and mode, from the derivative's sign-off runs

@@ -117,6 +117,27 @@ def width(box, horizontal, vertical):
     return across[0] if horizontal else across[1] if vertical else min(across)
 
 
+def overlap(a, b):
+    # two rectangles that share an area, not only an edge
+    return min(a[2], b[2]) - max(a[0], b[0]) > TOLERANCE and min(a[3], b[3]) - max(a[1], b[1]) > TOLERANCE
+
+
+def joining_counts(wires, vias, cut, first, x0, y0, second, x1, y1):
+    # a via segment that touches no via array: the grid model also joins an array to nodes beside
+    # it on the wires that the array joins (a TopMetal2 strap that reaches the ring over a pad's
+    # connection of its net, whose array stands on that connection). The candidates are the arrays
+    # that share an area with a shape holding the first node on its layer and with a shape holding
+    # the second node on its layer; a segment between shapes that no array joins stays unmatched
+    lower = [box for box, _ in wires.at(first, x0, y0)]
+    upper = [box for box, _ in wires.at(second, x1, y1)]
+    counts = []
+    for box in lower:
+        for via, count in vias.touching(cut, *box):
+            if overlap(via, box) and any(overlap(via, other) for other in upper):
+                counts.append(count)
+    return counts
+
+
 def cut_between(tech, lower, upper):
     first = tech.findLayer(lower)
     second = tech.findLayer(upper)
@@ -202,6 +223,8 @@ def main():
                     # touches the segment is a candidate, and the one with fewest cuts is taken
                     layer = cut_between(tech, first, second)
                     counts = [count for _, count in vias.touching(layer, x0, y0, x1, y1)] if layer else []
+                    if not counts and layer:
+                        counts = joining_counts(wires, vias, layer, first, x0, y0, second, x1, y1)
                     if not counts:
                         unmatched += 1
                         if unmatched <= 5:
