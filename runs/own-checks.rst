@@ -142,7 +142,22 @@ routed channel:
 
 Bad inputs, each of which failed with exit status 1:
 
-======================================================= ======================================================
+======================================================= =============================================================
+input                                                   result
+======================================================= =============================================================
+top without the channel's GDS                           ``no layout for channel (6 instances)``
+top without the channel's LEF                           ``channel has no LEF macro`` (the reader only warns)
+top streamed under the name ``raindrop_chip``           ``the DEF's design is raindrop, expected raindrop_chip``
+copy of the script without the standard cell GDS        ``no layout for sg13g2_a21o_1 (71 instances)``, 40 masters
+channel DEF with one via definition removed             ``via via5_6_2200_2000_1_2_840_840: 0 in the GDS, 80 in the DEF``
+channel GDS whose top cell was renamed                  ``top cell channel_block is not a component of raindrop``
+channel GDS with a rectangle added to ``sg13g2_inv_1``  ``sg13g2_inv_1 differs from the kit's cell``
+======================================================= =============================================================
+
+The via count on signal nets was tried on a scratch copy of the channel's
+placed DEF with one net routed by hand through ``Via1_YX_s``, ``Via1_XX``
+and ``Via2_YX_s``: it passed with 9402 vias, and failed when one of them
+was renamed to a via that the technology LEF does not define.
 
 Scan shift simulation
 ---------------------
@@ -373,8 +388,11 @@ model) and the DC limits (``DCCURRENTDENSITY AVERAGE``) of the kit's
 technology LEF, in mA per um of width on metal and mA per cut on vias. Each
 metal segment is matched to the supply net's wire or pin shape that holds
 both of its ends, and its current divided by that shape's width; each via
-segment is matched to the via arrays that touch it, and its current divided
-by the smallest cut count. A segment that matches no shape, a line that does
+segment is matched to the via arrays that touch it or, where none does, to
+the arrays that join the two shapes holding its nodes (an array that shares
+an area with a shape of the lower layer holding the one node and with a
+shape of the upper layer holding the other), and its current divided by the
+smallest cut count. A segment that matches no shape, a line that does
 not parse, a layer without a limit or a density over the limit fails the
 check.
 
@@ -428,6 +446,35 @@ shapes. It then passed, and the channel's figures did not change:
 
 ``IOVDD`` and ``IOVSS`` feed no logic cell, and sign-off writes no current
 file for them.
+
+On the eight-channel chip of run 77 (the grid of f954719) the check, then
+matching a via segment only to the arrays that touch it, failed with 6 VDD
+TopVia2 segments not found, at the west and east ring, for example
+(329.68, 926.1) to (334.68, 926.32) um. There a core strap on TopMetal2
+reaches the ring across a pad's connection of VDD, and the only TopVia2
+array at that crossing is the connection's (y from 928.33 to 936.66 um),
+which the strap overlaps by 1 um; the grid model joins that array to a
+ring node and a strap node up to 2.2 um beside it. With the joining
+arrays as candidates the check passed on the same files (``EM_DB`` and
+``EM_DIR`` of run 77's sign-off folder), run 68's figures being 41.2%:
+
+::
+
+    VDD: 274453 segments, 0 over their limit, 0 not found in the layout
+      Metal1         0.2961 mA/um      limit 1   29.61%  at (362.89, 1364.58)
+    VSS: 267777 segments, 0 over their limit, 0 not found in the layout
+      Metal1         0.2974 mA/um      limit 1   29.74%  at (2343.40, 1588.10)
+    EM PASS: worst 29.7% of the limit (VSS Metal1), VDD VSS
+
+Two bad inputs for that rule, on the same files, each failed with exit
+status 1:
+
+=============================================== ================================================================
+input                                           result
+=============================================== ================================================================
+layout without that crossing's TopVia2 array    ``4 not found in the layout`` (the segment above among them)
+its strap node moved to (334.68, 920.0) um      ``1 not found in the layout`` (no VDD TopMetal2 shape holds it)
+=============================================== ================================================================
 
 Seal ring and fill
 ------------------
