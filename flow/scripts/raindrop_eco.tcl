@@ -154,6 +154,87 @@ proc swap_scan_delay_cells {block} {
     puts "eco: $swapped delay cells on the scan inputs made buffers"
 }
 
+# clock gating checks
+# repair_timing leaves the setup checks of the clock gates' enables (GATE) as they are, though
+# sign-off times them, and a gate sits early on its tree, so that its enable has less time than a
+# flip-flop's input. Each gate whose enable falls short of the setup margin at the slow corner has
+# the cells of its worst path made stronger, one at a time, each time the cell and size that gain
+# the most, until the margin is met or no size gains. Cells keep their places and nets
+proc gating_slack {pin} {
+    return [scan_pin_slack $pin max slow]
+}
+
+proc combinational {master} {
+    return [expr {![regexp {^sg13g2_(s?df|s?dl|s?lgcp|sighold|antenna|IOPad)} $master]}]
+}
+
+proc gating_path_cells {pin} {
+    sta::redirect_string_begin
+    report_checks -to $pin -path_delay max -scenes slow -digits 3
+    set text [sta::redirect_string_end]
+    set cells {}
+    foreach {match name} [regexp -all -inline -line {^\s*[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/[A-Z0-9_]+ \(sg13g2_[a-z0-9]+_[0-9]+\)$} $text] {
+        if {[lsearch -exact $cells $name] < 0 && [combinational [get_property [get_cells $name] ref_name]]} {
+            lappend cells $name
+        }
+    }
+    return $cells
+}
+
+proc stronger_sizes {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive && [lsearch -exact $sizes $name] < 0} {
+            lappend sizes $name
+        }
+    }
+    return $sizes
+}
+
+proc repair_gating_checks {block margin} {
+    set resized 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_1"] -filter "lib_pin_name == GATE"] {
+        set slack [gating_slack $pin]
+        set start $slack
+        while {$slack < $margin} {
+            set best {}
+            foreach name [gating_path_cells $pin] {
+                set master [get_property [get_cells $name] ref_name]
+                foreach size [stronger_sizes $master] {
+                    replace_cell $name $size
+                    set new_slack [gating_slack $pin]
+                    replace_cell $name $master
+                    if {$new_slack > $slack + 0.001 && ($best eq "" || $new_slack > [lindex $best 2])} {
+                        set best [list $name $size $new_slack $master]
+                    }
+                }
+            }
+            if {$best eq ""} break
+            lassign $best name size new_slack master
+            replace_cell $name $size
+            puts "eco: [get_full_name $pin] gating setup [format %.3f $slack] to [format %.3f $new_slack] ns, $name $master made $size"
+            set slack $new_slack
+            incr resized
+        }
+        if {$start < $margin} {
+            puts "eco: [get_full_name $pin] gating setup [format %.3f $start] ns before, [format %.3f $slack] ns after"
+        }
+    }
+    puts "eco: $resized cells on clock gates' enable paths resized"
+}
+
+# each chip's own edits ahead of the timing repair
+proc before_timing_repair {block} {
+    repair_gating_checks $block $::eco_setup_margin
+    if {$::eco_scan_hold_margin > 0.0} {
+        swap_scan_delay_cells $block
+    }
+}
+
 # the strobe nets are held from timing repair (hold_strobe_data) but not from the antenna repair
 # that repair_routed runs after detailed routing: a diode changes no cell of their hold fix, and
 # a dont_touch net takes no diode (ODB-0373), so the hold is lifted for that step alone
@@ -167,8 +248,7 @@ proc repair_routed_antennas {} {
 # hold is repaired with a margin for the sign-off corners' spread of wire capacitance; slew and
 # capacitance are repaired first with the extracted wires, which global routing underestimated
 hold_strobe_data 1
-set before_repair [expr {$eco_scan_hold_margin > 0.0 ? "swap_scan_delay_cells" : ""}]
-repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 $eco_setup_margin {10 10} $before_repair
+repair_routed [ord::get_db_block] build/raindrop/6_route 0.06 $eco_setup_margin {10 10} before_timing_repair
 hold_strobe_data 0
 
 # antennas left by detailed routing
