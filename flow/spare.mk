@@ -178,7 +178,7 @@ $(METAL_DIR)/7_eco.odb: $(METAL_DIR)/edit.stamp | $(METAL_TREE)/sources.done
 		grep -E "^metal route:" $(METAL_DIR)/route.log; \
 		grep -q "^metal route: the changed nets are not routed clean" $(METAL_DIR)/route.log \
 			|| { tail -n 30 $(METAL_DIR)/route.log; exit 1; }; \
-		echo "  $$(sed -n 's/^spare group //p' $(METAL_DIR)/record.txt) (rank $$rank): $$(grep -o '[0-9]* route markers' $(METAL_DIR)/route.log | tail -n 1) left" \
+		echo "  $$(sed -n 's/^spare group //p' $(METAL_DIR)/record.txt) (rank $$rank): $$(grep -o '[0-9]* route markers, [0-9]* nets over the antenna ratio' $(METAL_DIR)/route.log | tail -n 1) left" \
 			>> $(METAL_DIR)/groups_tried.txt; \
 		cp $(METAL_DIR)/metal_route_drc.rpt $(METAL_DIR)/metal_route_drc_rank$$rank.rpt; \
 	done; \
