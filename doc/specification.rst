@@ -766,6 +766,13 @@ takes the view's insertion off the setup slack at each channel's
 delay cells on that path buffers in place, one at a time, while hold stays
 above 0.1 ns at both corners.
 
+The timing repair leaves the setup checks of the clock gates' enables as
+they are, and a gate sits early on its tree, so its enable has less time
+than a flip-flop's input. Every chip's post-route ECO therefore first makes
+the cells of each short gate's worst path stronger, one at a time, the best
+gain first, until the enable meets the chip's setup margin at the slow
+corner.
+
 Metal-only revision
 ~~~~~~~~~~~~~~~~~~~
 
@@ -777,11 +784,11 @@ takes the group nearest the tapped registers, reconnects the spares' inputs
 from the ties to their new nets, and lifts the routing blockages over the
 pins that it connects; it adds, removes, moves and resizes no cell. The
 routing stage holds every other signal net's wires as fixed shapes and
-routes the changed nets alone. Where a group's changed nets keep route
-markers or a net over the antenna ratio, the next nearest group is tried,
-up to the fourth. The record lists
-the group and cells taken, the nets changed and the spares left in each
-group, and the groups tried. The mask list is a layer-by-layer XOR of the
+routes the changed nets alone, in up to 64 iterations. Where a group's
+changed nets keep route markers or a net over the antenna ratio, the next
+nearest group is tried, up to the fourth. The record lists the group and
+cells taken, the nets changed and the spares left in each group, and the
+groups tried. The mask list is a layer-by-layer XOR of the
 base's and the revision's GDS, in which only metal and via layers may
 differ.
 

@@ -148,33 +148,27 @@ $(METAL_DIR)/edit.stamp: content-stamps $(SPARE_RAINDROP_DIR)/final.odb $(SPARE_
 # other wire held (route markers left) gives way to the next, up to the fourth; the record lists
 # the groups tried. Any other failure of either stage stops the target
 METAL_GROUP_RANKS := 0 1 2 3
-METAL_ROUTE_ITER ?= 20
+# routing iterations a group: a changed net's access to an existing load's pin beside a held wire
+# can keep a spacing marker through twenty iterations that later ones clear
+METAL_ROUTE_ITER ?= 64
 
 $(METAL_DIR)/7_eco.odb: $(METAL_DIR)/edit.stamp | $(METAL_TREE)/sources.done
 	$(MAKE) spare-compare
 	@rm -f $@ $(METAL_DIR)/groups_tried.txt
 	@for rank in $(METAL_GROUP_RANKS); do \
 		echo "openroad spare/metal_edit.tcl (group rank $$rank)"; \
-		rm -f $(METAL_DIR)/released_nets.txt; \
 		METAL_GROUP_RANK=$$rank BASE_DB=$(SPARE_RAINDROP_DIR)/final.odb BASE_SUMS=$(SPARE_SUMS) METAL_DIR=$(METAL_DIR) \
 			METAL_EDIT=spare/irq_edit.tcl $(SPARE_OPENROAD) spare/metal_edit.tcl > $(METAL_DIR)/edit.log 2>&1 \
 			|| { tail -n 30 $(METAL_DIR)/edit.log; exit 1; }; \
 		grep -E "^(base|metal):" $(METAL_DIR)/edit.log; \
-		for try in 1 2 3; do \
-			echo "openroad -python spare/metal_route.py (try $$try)"; \
-			if METAL_DIR=$(METAL_DIR) CHANNEL_LEF=$(SPARE_CHANNEL_DIR)/channel.lef METAL_ROUTE_ITER=$(METAL_ROUTE_ITER) \
-				openroad -python -no_init -exit spare/metal_route.py > $(METAL_DIR)/route.log 2>&1; then \
-				grep -E "^metal route:" $(METAL_DIR)/route.log; \
-				{ echo "spare groups tried, nearest first"; cat $(METAL_DIR)/groups_tried.txt 2>/dev/null; \
-					echo "  $$(sed -n 's/^spare group //p' $(METAL_DIR)/record.txt) (rank $$rank): routed clean"; \
-					test ! -s $(METAL_DIR)/released_nets.txt \
-						|| echo "held nets rerouted with the change: $$(tr '\n' ' ' < $(METAL_DIR)/released_nets.txt)"; } \
-					>> $(METAL_DIR)/record.txt; \
-				exit 0; \
-			fi; \
-			grep -q "released for the next run" $(METAL_DIR)/route.log || break; \
+		echo "openroad -python spare/metal_route.py"; \
+		if METAL_DIR=$(METAL_DIR) CHANNEL_LEF=$(SPARE_CHANNEL_DIR)/channel.lef METAL_ROUTE_ITER=$(METAL_ROUTE_ITER) \
+			openroad -python -no_init -exit spare/metal_route.py > $(METAL_DIR)/route.log 2>&1; then \
 			grep -E "^metal route:" $(METAL_DIR)/route.log; \
-		done; \
+			{ echo "spare groups tried, nearest first"; cat $(METAL_DIR)/groups_tried.txt 2>/dev/null; \
+				echo "  $$(sed -n 's/^spare group //p' $(METAL_DIR)/record.txt) (rank $$rank): routed clean"; } >> $(METAL_DIR)/record.txt; \
+			exit 0; \
+		fi; \
 		grep -E "^metal route:" $(METAL_DIR)/route.log; \
 		grep -q "^metal route: the changed nets are not routed clean" $(METAL_DIR)/route.log \
 			|| { tail -n 30 $(METAL_DIR)/route.log; exit 1; }; \

@@ -4,12 +4,6 @@ The edit stage leaves the changed nets without wires. A scratch copy of the desi
 edit stage's DEF, holds every other signal net's wires as special wires, which the router keeps
 as they are, and routes the changed nets alone. Their wires are then copied into the edit
 stage's database, which is written as the revision's routed database.
-
-A changed net's new pin access can lie too near a held net's wire at a pin of the same cell, where
-the base's router had laid both together. When the route leaves markers, each held net that shares
-a marker with a changed net is listed in released_nets.txt and the script stops; the next run of
-the stage drops the listed nets' wires in both databases and routes them with the changed nets.
-Those nets change only in metal and via, as the changed nets do.
 """
 import os
 import re
@@ -185,35 +179,14 @@ def copy_wire(source_net, target_block, patches):
         sys.exit('%d patches of %s were not placed' % (len(patches), source_net.getName()))
 
 
-def marker_neighbours(report, routed):
-    """Held nets that share a route marker with a routed net, from the router's report."""
-    neighbours = set()
-    for line in open(report):
-        if not line.strip().startswith('srcs:'):
-            continue
-        nets = {name.replace('\\', '') for name in re.findall(r'net:(\S+)', line)}
-        if nets & routed:
-            neighbours |= nets - routed
-    return neighbours
-
-
 def main():
     changed = set(open(METAL_DIR + '/changed_nets.txt').read().split())
-    released_file = METAL_DIR + '/released_nets.txt'
-    released = set(open(released_file).read().split()) if os.path.exists(released_file) else set()
     tech = Tech()
     design = read_scratch(tech)
     block = design.getBlock()
-    missing = (changed | released) - {net.getName() for net in block.getNets()}
+    missing = changed - {net.getName() for net in block.getNets()}
     if missing:
-        sys.exit('changed or released nets missing from the edit DEF: %s' % ' '.join(sorted(missing)))
-    for name in sorted(released):
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire.destroy(wire)
-    if released:
-        log('held nets released to be routed with the change: %s' % ' '.join(sorted(released)))
-    changed |= released
+        sys.exit('changed nets missing from the edit DEF: %s' % ' '.join(sorted(missing)))
 
     start = time.time()
     held, boxes = hold_wires(block, changed)
@@ -233,18 +206,6 @@ def main():
     log('%d changed nets routed, %d route markers, %d nets over the antenna ratio, %d unrouted'
         % (len(changed) - len(unrouted), markers, antenna_nets, len(unrouted)))
     design.evalTclString('write_def %s/7_routed.def' % METAL_DIR)
-    if markers:
-        neighbours = marker_neighbours(METAL_DIR + '/metal_route_drc.rpt',
-                                       {name.replace('\\', '') for name in changed})
-        neighbours = {net.getName() for net in block.getNets()
-                      if net.getName().replace('\\', '') in neighbours
-                      and net.getSigType() not in ('POWER', 'GROUND')} - changed
-        if neighbours:
-            with open(released_file, 'a') as out:
-                for name in sorted(neighbours):
-                    out.write(name + '\n')
-            log('%d held nets share a marker with a changed net and are released for the next run: %s'
-                % (len(neighbours), ' '.join(sorted(neighbours))))
     if markers or unrouted or antenna_nets:
         sys.exit('metal route: the changed nets are not routed clean')
 
@@ -252,10 +213,6 @@ def main():
     odb.read_db(target_db, METAL_DIR + '/7_edit.odb')
     target_block = target_db.getChip().getBlock()
     patches = def_patches(METAL_DIR + '/7_routed.def', changed)
-    for name in sorted(released):
-        wire = target_block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire.destroy(wire)
     for name in sorted(changed):
         net = block.findNet(name)
         if net.getWire() is not None:
