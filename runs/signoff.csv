@@ -79,19 +79,19 @@ raindrop,wire_length_um,2.35785e+06
 raindrop8,bench_cycles,321904
 raindrop8,bench_fifo_overflows,0
 raindrop8,bench_sample_rate_pct,100
-raindrop8,cell_area_um2,553697
+raindrop8,cell_area_um2,553711
 raindrop8,core_area_um2,4.43056e+06
 raindrop8,die_area_um2,7.92986e+06
 raindrop8,excepted_endpoints,6455
 raindrop8,exceptions,28
-raindrop8,hold_slack_ns,0.066343
+raindrop8,hold_slack_ns,0.077637
 raindrop8,max_delays_ns,54.284
 raindrop8,period_ns,7.142
-raindrop8,power_mw,141.929
-raindrop8,setup_slack_ns,0.193316
+raindrop8,power_mw,141.922
+raindrop8,setup_slack_ns,0.230997
 raindrop8,synth_cells,25979
 raindrop8,timed_endpoints,24810
-raindrop8,wire_length_um,2.63007e+06
+raindrop8,wire_length_um,2.63023e+06
 raindrop8_metal,bench_cycles,321904
 raindrop8_metal,bench_fifo_overflows,0
 raindrop8_metal,bench_sample_rate_pct,100
