@@ -103,6 +103,10 @@ run commit   level      stage reached       WNS ns   TNS ns    hold ns   overflo
 77  f954719  raindrop8  sign-off FAIL       +0.231   0.000     +0.078    0        0     gatesim fails on the final netlist (seeds 1 and 3, second arm); routing on the tool row; own EM check fails (6 segments not found); TM2.bR 0 markers
 78  f954719  channel8_s sign-off PASS       +0.040   0.000     +0.070    0        0     run 69's figures
 78  f954719  spare base ECO, failed         --       --        --        --       --    ODB-0373: the ECO connects an iterm to the dont_touch net strobe_core; base and revision not built
+79  add982e  raindrop   ECO again           +0.199   0.000     +0.071    0        0     gating-check repair resizes no cell; the same 7_eco.odb byte for byte; hand-off equals its list (50 files)
+79  5ad3501  raindrop8  sign-off OPEN       +0.231   0.000     +0.078    0        0     run 77's layout (ECO again at add982e: same database); 28 pass, routing and gatesim on tool rows; own checks pass (EM 29.7%); gate-level 69 of 69 each netlist; list written (top's 9 files new)
+80  add982e  spare base sign-off OPEN       +0.005   0.000     +0.071    0        0     run 78 to routing; ECO: u_alpha_gate enable -0.191 to +0.943 ns (_22665_ nor2_2), 1 scan delay cell a buffer, 1 cap buffer; 28 pass, routing and gatesim (seed 1) on tool rows; own checks pass; list written (top's 9 files new)
+81  9fac625  spare rev. sign-off OPEN       +0.003   0.000     +0.071    0        0     64 route iterations: spare_g19 clean (g11: 1 marker, 1 antenna net); 20 nets rerouted; 29 pass (frozen, goals); routing and gatesim on tool rows; own checks pass; masks metal and via only
 === ======== ========== =================== ======== ========= ========= ======== ===== =========================
 
 Records:
@@ -121,4 +125,4 @@ Records:
 * :doc:`derivative`: the eight-channel derivative, runs 30 to 46.
 * :doc:`spare`: release 1.2, the spare base and its metal-only revision, runs 48 to 58.
 * :doc:`top-mends`: the top-level mends of every release, their tests and the post-route ECO mends, runs 59 to 75.
-* :doc:`grid-spacing`: the TopMetal2 spacing of the top grid (rule TM2.bR), runs 76 to 78.
+* :doc:`grid-spacing`: the TopMetal2 spacing of the top grid (rule TM2.bR), runs 76 to 81.

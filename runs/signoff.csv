@@ -95,35 +95,35 @@ raindrop8,wire_length_um,2.63023e+06
 raindrop8_metal,bench_cycles,321904
 raindrop8_metal,bench_fifo_overflows,0
 raindrop8_metal,bench_sample_rate_pct,100
-raindrop8_metal,cell_area_um2,560245
+raindrop8_metal,cell_area_um2,560328
 raindrop8_metal,core_area_um2,4.48084e+06
 raindrop8_metal,die_area_um2,7.99193e+06
-raindrop8_metal,excepted_endpoints,6442
+raindrop8_metal,excepted_endpoints,6449
 raindrop8_metal,exceptions,28
-raindrop8_metal,hold_slack_ns,0.073514
+raindrop8_metal,hold_slack_ns,0.071154
 raindrop8_metal,max_delays_ns,54.284
 raindrop8_metal,period_ns,7.142
-raindrop8_metal,power_mw,143.822
-raindrop8_metal,setup_slack_ns,0.114255
+raindrop8_metal,power_mw,143.815
+raindrop8_metal,setup_slack_ns,0.003147
 raindrop8_metal,synth_cells,25970
-raindrop8_metal,timed_endpoints,24904
-raindrop8_metal,wire_length_um,2.63467e+06
+raindrop8_metal,timed_endpoints,24907
+raindrop8_metal,wire_length_um,2.6332e+06
 raindrop8_spare,bench_cycles,321904
 raindrop8_spare,bench_fifo_overflows,0
 raindrop8_spare,bench_sample_rate_pct,100
-raindrop8_spare,cell_area_um2,560245
+raindrop8_spare,cell_area_um2,560328
 raindrop8_spare,core_area_um2,4.48084e+06
 raindrop8_spare,die_area_um2,7.99193e+06
-raindrop8_spare,excepted_endpoints,6440
+raindrop8_spare,excepted_endpoints,6447
 raindrop8_spare,exceptions,28
-raindrop8_spare,hold_slack_ns,0.073514
+raindrop8_spare,hold_slack_ns,0.071154
 raindrop8_spare,max_delays_ns,54.284
 raindrop8_spare,period_ns,7.142
-raindrop8_spare,power_mw,143.822
-raindrop8_spare,setup_slack_ns,0.112976
+raindrop8_spare,power_mw,143.814
+raindrop8_spare,setup_slack_ns,0.004959
 raindrop8_spare,synth_cells,25979
-raindrop8_spare,timed_endpoints,24900
-raindrop8_spare,wire_length_um,2.63341e+06
+raindrop8_spare,timed_endpoints,24903
+raindrop8_spare,wire_length_um,2.63196e+06
 raindrop_eco,bench_cycles,254320
 raindrop_eco,bench_fifo_overflows,0
 raindrop_eco,bench_sample_rate_pct,100

@@ -23,68 +23,41 @@ their timing), `doc/processing.rst` (arithmetic), `doc/integration.rst` and
 
 ## State
 
-Commit 4931a22 mends four faults at the chip's ports, in top-level units that
-every chip shares (`obs_engine`, `smp_frontend`, `reset_ctrl`), and the
-floorplan now places the pads in the order of the specification's pinout
-table; the bonding list carries each package pin and is checked against that
-table. Each fault has a test that fails before the mend
-(`runs/top-mends.rst`). The top's post-route ECO now also buffers the
-capacitance misses that the extracted wires leave, and the eight-channel
-chips repair setup with a margin for the nets that the ECO reroutes.
+**The design is not signed off.** No top level gives SIGNOFF PASS:
+`routing` stays open on a tool row at every top, and `gatesim` on tool rows
+at the eight-channel chip, the spare base and the metal-only revision. Every channel gives
+SIGNOFF PASS, and every own check passes on every chip (the revision's gate-level runs on its final netlist had not ended at this landing).
 
-Every chip was then built again from an empty build folder, each release in
-a fresh clone with the folder of locked limits beside it, at c278002: run
-67 (release 1.0 with its E1C revision), run 68 (release 1.1), run 69
-(release 1.2's base) and run 70 (its metal-only revision). Run 68's chip
-went on from its post-route ECO at 21c8adb, which gives the eight-channel
-chip a slew margin at the engine SRAMs' inputs, after its first sign-off
-run found one of them 0.1 ps over its limit.
-
-Release 1.2's base then went on from its post-route ECO at 156bb6a (run
-72), which makes delay cells on a scan input's path buffers where the
-channel views hide a flat setup miss, and its revision was made again on
-that base at ce35db6 (run 74), whose edit list gives the group's diode to
-the new net into `irq_core`. Releases 1.0 and 1.1 leave the new ECO step
-off: in the clones of runs 67 and 68 their ECO stages ran again at 156bb6a
-and wrote the same databases, their bonding lists were made again at
-ce35db6, and the hand-offs equal their committed lists byte for byte (run
-75).
-
-Commit f954719 spaces the VDD and VSS lines of the top's core ring and
-TopMetal2 straps 5 um apart (4 um before), as the kit's rule TM2.bR asks of
-lines wider than 5 um; every top shares that grid. Sign-off's `drc` check
-does not report the rule, so the layouts were checked with a scratch
-KLayout script (`runs/grid-spacing.rst`): 33 markers on the old grid, none
-on the new one. Each release was built again at f954719, with the bench of
-7f82ab9. Release 1.0 (run 76) closes as before, and its hand-off list is
-written anew. Release 1.1 (run 77) fails sign-off's `gatesim` on its final
-netlist and its own current-density check, and release 1.2's base (run 78)
-stops in its post-route ECO, so neither list was written again and both
-still describe the layouts of runs 68 and 72, with the old grid. Commit
-7f82ab9 also adds a bench check of the phase dump words at the arm mark.
-
-Figures in this file come from run 76 for release 1.0 and from runs 68,
-72 and 74 for releases 1.1 and 1.2 (the base's channel from run 69), whose
-layouts have the old grid; the other runs in `runs/index.rst` and the
-records in `runs/` describe earlier states.
-
-**The design is not signed off.** No top level gives SIGNOFF PASS, since
-`routing` stays open on the tool row below at every top, and `gatesim` on
-another at the metal-only revision. Release 1.1's rebuild on the new grid
-fails `gatesim` and one own check, and release 1.2's stops in its ECO (run
-78). Every own check passes on release 1.0 (run 76).
+Every chip is laid out on the top grid whose TopMetal2 ring and strap pairs
+stand 5 um apart (kit rule TM2.bR), each release from an empty build folder
+in a fresh clone: release 1.0 in run 76, release 1.1 in run 77 and release
+1.2's base in run 78 up to detailed routing. At add982e the post-route ECO
+of every top repairs the clock gates' enable checks first and takes the
+strobe nets into its antenna repair; releases 1.0 and 1.1 need neither, and
+their ECO stages, run again there, wrote their databases byte for byte as
+before (run 79). Release 1.2's base went on from its ECO stage at add982e
+(run 80), and its metal-only revision was made on that base at 9fac625
+(run 81). Each hand-off list in `runs/` is written from these runs, and the
+figures below come from them; `runs/index.rst` lists every run and
+`runs/grid-spacing.rst` records runs 76 to 81. Every ECO step and grid
+addition in the tree acts on at least one of these layouts (capacitance
+buffers at the frozen chip and the base, slew buffers and the SRAM slew
+margin at the eight-channel chip, the scan inputs' delay cells and the
+clock gates' enable repair at the base, strap extensions at both
+eight-channel chips and joined gaps at the base), so none stands outside
+the build.
 
 | chip | run | sign-off | own checks | hand-off |
 |---|---|---|---|---|
-| `channel` (release 1.0) | 76 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns | scan, 1 chain of 1,737 flops | built; its files unchanged in the new list |
-| `raindrop` (release 1.0) | 76 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.63%, 116.9 mW, DRC and LVS pass; TM2.bR 0 markers (scratch script) | all pass: 4 chains of 3,686 flops, flat timing (setup +0.199 ns, hold +0.064 ns), smp_clk 1.207 to 1.254 ns (skew 0.047 ns), utilization 52.17%, EM 37.3%, signal layers | built, with the bonding list; `runs/release-1.0.sha256` written from it (50 files, the tops' 18 new) |
+| `channel` (release 1.0) | 76 | SIGNOFF PASS, 28 checks; setup +0.445 ns, hold +0.070 ns | scan, 1 chain of 1,737 flops | built |
+| `raindrop` (release 1.0) | 76 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.63%, 116.9 mW; TM2.bR 0 markers (scratch script) | all pass: 4 chains of 3,686 flops, flat timing (setup +0.199 ns, hold +0.064 ns), smp_clk 1.207 to 1.254 ns (skew 0.047 ns), utilization 52.17%, EM 37.3%, signal layers | built, with the bonding list; equals `runs/release-1.0.sha256` (50 files) |
 | `channel_eco` (release 1.0) | 76 | SIGNOFF PASS, 30 checks (`frozen`, `goals` among them); setup +0.057 ns, hold +0.068 ns | scan, 1 chain of 1,790 flops | built |
-| `raindrop_eco` (release 1.0) | 76 | SIGNOFF OPEN: 30 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.64%; TM2.bR 0 markers (scratch script) | all pass: chains of 3,686 to 3,792 flops, flat timing (setup +0.057 ns), EM 38.2% | built; the hand-off equals the new list |
-| `channel8` (release 1.1) | 68 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns | scan, 1 chain of 1,790 flops | built; its 12 files equal the list before the mends |
-| `raindrop8` (release 1.1) | 68 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.193 ns, hold +0.066 ns, IR 0.84%, 141.9 mW | all pass: 4 chains of 4,663 to 4,665 flops, flat timing (setup +0.082 ns, hold +0.066 ns), smp_clk 1.136 to 1.307 ns (skew 0.171 ns), utilization 51.93%, EM 41.2%, signal layers | built; `runs/release-1.1.sha256` written from it (the top's 12 files new) |
-| `channel8_spare` (release 1.2) | 69 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | scan, 1 chain of 1,806 flops | built; its 12 files equal release 1.2's list before the mends |
-| `raindrop8_spare` (release 1.2) | 72 | SIGNOFF OPEN: 29 pass, `routing` open on the tool row; setup +0.113 ns, hold +0.074 ns, IR 0.76%, 143.8 mW | all pass: 4 chains of 4,707 to 4,709 flops, flat timing (setup +0.040 ns, `scan_in[1]` +0.307 ns, hold +0.058 ns), smp_clk skew 0.174 ns, utilization 51.97%, EM 47.0%, signal layers; gate-level runs 69 of 69 on each netlist | built; 25 files listed in `runs/release-1.2-base.sha256` (9 of the top's files new) |
-| `raindrop8_metal` (release 1.2) | 74 | SIGNOFF OPEN: 29 pass (`frozen` and `goals` among them), `routing` and `gatesim` open on tool rows; setup +0.114 ns, hold +0.074 ns | all pass: flat timing (setup +0.040 ns), chains of 4,707 to 4,709 flops; gate-level runs 65 of 65 on each netlist | built; spare_g19 with 8 cells; mask list: only Metal1 to Metal5 and Via1 to Via4 differ from the base |
+| `raindrop_eco` (release 1.0) | 76 | SIGNOFF OPEN: 30 pass, `routing` open on the tool row; setup +0.199 ns, hold +0.071 ns, IR 0.64%; TM2.bR 0 markers (scratch script) | all pass: chains of 3,686 to 3,792 flops, flat timing (setup +0.057 ns), EM 38.2% | built; equals the list |
+| `channel8` (release 1.1) | 77 | SIGNOFF PASS, 28 checks; setup +0.086 ns, hold +0.078 ns | scan, 1 chain of 1,790 flops | built |
+| `raindrop8` (release 1.1) | 77, 79 | SIGNOFF OPEN: 28 pass, `routing` and `gatesim` open on tool rows; setup +0.231 ns, hold +0.078 ns, IR 0.84%, 141.9 mW; TM2.bR 0 markers (scratch script) | all pass: 4 chains of 4,663 to 4,665 flops, flat timing (setup +0.082 ns, hold +0.074 ns), smp_clk 1.135 to 1.306 ns (skew 0.171 ns), utilization 51.93%, EM 29.7%, signal layers; gate-level runs 69 of 69 on each netlist | built; `runs/release-1.1.sha256` written from it (25 files, the top's 9 new) |
+| `channel8_spare` (release 1.2) | 78 | SIGNOFF PASS, 28 checks; setup +0.040 ns, hold +0.070 ns | scan, 1 chain of 1,806 flops | built |
+| `raindrop8_spare` (release 1.2) | 80 | SIGNOFF OPEN: 28 pass, `routing` and `gatesim` open on tool rows; setup +0.005 ns, hold +0.071 ns, IR 0.75%, 143.8 mW; TM2.bR 0 markers (scratch script) | all pass: 4 chains of 4,707 to 4,709 flops, flat timing (setup +0.005 ns, hold +0.058 ns), smp_clk 1.149 to 1.329 ns (skew 0.181 ns), utilization 51.97%, EM 46.9%, signal layers; gate-level runs 69 of 69 on each netlist | built; `runs/release-1.2-base.sha256` written from it (25 files, the top's 9 new) |
+| `raindrop8_metal` (release 1.2) | 81 | SIGNOFF OPEN: 29 pass (`frozen` and `goals` among them, 20 nets rerouted), `routing` and `gatesim` open on tool rows; setup +0.003 ns, hold +0.071 ns; TM2.bR 0 markers (scratch script) | all pass: flat timing (setup +0.003 ns, hold +0.058 ns), chains of 4,707 to 4,709 flops, EM 46.9%; gate-level runs 65 of 65 on the synthesized netlist (the final netlist's runs had not ended at this landing) | built; spare_g19 with 8 cells (spare_g11 left 1 marker and 1 antenna net); mask list: only metal and via layers differ from the base |
 
 Open:
 
@@ -94,40 +67,42 @@ Open:
   (TopMetal2) as nets above Metal5, while no signal wire is routed above
   Metal5 (own check `make signal-layers` stands in). The locked `top_layer`
   limit, which counts ports, misstates the requirement that puts pad straps
-  on the top metals. Runs 67 to 74 tried the row again with signoff 1.6d,
+  on the top metals. Runs 76 to 81 tried the row again with signoff 1.6d,
   with the same result.
-* `raindrop8_metal:gatesim:synth/test=workload` stays a tool row (class 6 in
-  `runs/spare.rst`): seed 3 fails in the same way in runs 70 and 74 and in
-  a run of that check alone on run 70's revision (channel 6's `EPOCH_COUNT`
-  at 14,495 against the model's 52), and `make metal-gates` stands in.
+* `raindrop8:gatesim:final/test=workload`,
+  `raindrop8_spare:gatesim:final/test=workload` and
+  `raindrop8_metal:gatesim:synth/test=workload` are tool rows: sign-off's
+  gate-level runs start the hardened channels, which it runs from their RTL,
+  in Verilator's two-state random state, where a channel reset that is low
+  from time 0 gives no falling edge and leaves flip-flops on gated clocks at
+  their random start (channel 4's `EPOCH_COUNT` at 24,242 and channel 6's at
+  14,495 against the model's 52). Sign-off's own builds of the final
+  netlists of runs 77 and 80, made again with Verilator's
+  `--x-initial-edge` as the only change, pass the seeds that failed; `make
+  derivative-gates`, `make spare-gates` and `make metal-gates` stand in.
 * Two mutants survive at the six-channel tops of run 67 (`cfg_read_chan[2]`
   stuck at 0 in `raindrop_core.sv`, an inverted `pass_busy && phase ==
   3'd3` in `track_engine.sv`); the check passes with them, and the
-  eight-channel tops kill every mutant drawn. Neither can
-  change what the ports show, by the arguments in `runs/top-mends.rst`,
-  which rest on reading the RTL and on bench runs, not on a proof; no test
-  was added.
-* Release 1.1 rebuilt on the new grid (run 77) fails sign-off: `gatesim`
-  fails on the final netlist's workload run from seeds 1 and 3 (second arm,
-  channel 4 dump word 2), and the own check `electromigration-raindrop`
-  fails with 6 VDD current segments not found in the layout. Both stand in
-  `signoff/pending` and are not diagnosed. Its committed list and the
-  figures above are run 68's, with the old grid.
-* Release 1.2's base stops at f954719 in its post-route ECO (run 78,
-  ODB-0373 on the dont_touch net `strobe_core`), so `make spare` and `make
-  metal` fail there; the row stands in `signoff/pending`. Its list and the
-  figures above are runs 72 and 74's, with the old grid, which breaks
-  TM2.bR.
+  eight-channel tops kill every mutant drawn. Neither can change what the
+  ports show, by the arguments in `runs/top-mends.rst`, which rest on
+  reading the RTL and on bench runs, not on a proof; no test was added.
+* Release 1.2's base closes at +0.005 ns of setup (run 80, `dmp_rdata[22]`,
+  whose path holds a hold-delay cell and an `a22oi_1` that has one size),
+  not at the plan's 0.1 ns kept for later metal-only revisions; the
+  post-route repair worked to 0.3 ns in its own view, and the rerouted,
+  extracted wires took the rest. A later revision that loads that path has
+  no setup to spend there.
 * Sign-off's `drc` check does not report TM2.bR, and no script of the
-  project checks it; the markers in `runs/grid-spacing.rst` come from a
-  scratch KLayout script that CI does not run.
-* CI (`make test`) takes more than the 20 minutes that it aims at. At
-  cd6354d in a fresh clone with an empty home folder, on an idle machine,
-  its 11 steps passed in 27 minutes (at ce35db6, beside runs 74 and 75, in
-  30, and at 156bb6a, beside runs 72 to 75, in 34). At bf26794, which
-  holds the new grid and bench, its 11 steps passed in 34 minutes (2,020 s)
-  on an idle machine; the later commits change the pending list and the
-  README only.
+  project checks it; the figures above come from a scratch KLayout script,
+  outside the repository, that CI does not run (`runs/grid-spacing.rst`).
+* The stages of release 1.2's base up to detailed routing come from run 78
+  at f954719; the later commits change no input of those stages, so a build
+  from an empty folder at the present commit runs them again with the same
+  inputs, but no such build was run.
+* CI (`make test`) takes more than the 20 minutes that it aims at: at
+  28c02c0, in a fresh clone with an empty home folder and beside two
+  sign-off runs, its 11 steps passed in 37 minutes (2,230 s); the later
+  commits change the run records, the README and the pending list only.
 
 ## Release 1.0
 
@@ -152,7 +127,7 @@ square). Its levels are `channel8` and `raindrop8`. `make derivative` builds
 both in a tree under `build/derivative`, made from the released RTL by the
 E1C patches and `derivative/rtl.patch` and `derivative/tb.patch`, signs
 them off, runs the own checks and the hand-off and compares it with
-`runs/release-1.1.sha256`, written by `make derivative-sums` from run 68.
+`runs/release-1.1.sha256`, written by `make derivative-sums` from runs 77 and 79.
 Its global-route stage adds two rounds of setup repair on the legalized
 design (`derivative/global_route.tcl`), and its post-route ECO reads
 `derivative/eco_closure.tcl`: a setup margin of 0.25 ns and a slew margin
@@ -180,7 +155,7 @@ hide a flat setup miss, as the specification's section "Closure margin"
 gives), signs off both levels,
 runs the own checks and the hand-off and compares the hand-off with
 `runs/release-1.2-base.sha256`, the base's 25 hand-off checksums, written by
-`make spare-sums` from run 72. `make metal` makes the
+`make spare-sums` from run 80. `make metal` makes the
 revision on the base's final database once that comparison passes:
 `spare/metal_edit.tcl` takes spare cells of one group into use by the edit
 list `spare/irq_edit.tcl`, and `spare/metal_route.py` routes the changed
@@ -196,7 +171,7 @@ pictures in `runs/`.
 
 ![spare base, routed](runs/raindrop8_spare_routed.png)
 
-The picture is `raindrop8_spare` of run 72, routed, sealed and filled (two
+The picture is `raindrop8_spare` of run 80, routed, sealed and filled (two
 rows of four channels about the spine, the engine SRAMs offset along it,
 pad ring), reduced in size.
 
@@ -221,7 +196,7 @@ Figures are sign-off's or the own checks', at the specification's
 uncertainties with 5% derates and extracted parasitics, from run 76 (the
 frozen chip of release 1.0). The State table above gives the other chips'
 figures, `runs/index.rst` lists every run, `runs/top-mends.rst` records
-runs 59 to 75 and `runs/grid-spacing.rst` runs 76 to 78.
+runs 59 to 75 and `runs/grid-spacing.rst` runs 76 to 81.
 
 | target | specification | frozen chip, run 76 | state |
 |---|---|---|---|
@@ -262,7 +237,7 @@ runs 59 to 75 and `runs/grid-spacing.rst` runs 76 to 78.
     make metal         # its metal-only revision on the base's final database, sign-off, hand-off, mask list
     make metal-bench   # the revision's bench (CI); make metal-mutants adds coverage and mutants
     make masks-test    # the mask list's own test (CI)
-    make spare-gates metal-gates   # both chips' netlists through every bench run from random starts, initial edges on
+    make derivative-gates spare-gates metal-gates   # each eight-channel chip's netlists through every bench run from random starts, initial edges on
     make gates-test    # that check failing on a netlist with a channel's reset pin tied high
     make spare-pictures metal-picture   # the release 1.2 pictures in runs/ (ImageMagick)
 
